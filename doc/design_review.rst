@@ -1,0 +1,89 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from
+the requirements and the plan alone. Each finding below was shown with a failing case, and the
+plan was fixed before the RTL was written. A second reading of the plan gave the findings S1 to
+S4. No requirement was eased. Bench runs are named by their ``+test`` argument.
+
+.. table:: Findings
+
+   ====  ========  ===================================  ==================================  =====================================
+   ID    Severity  Failing case                         Fix                                 Covered by
+   ====  ========  ===================================  ==================================  =====================================
+   R1    high      All cell state was read in the       Each state word is read in the      ``workload``: back-to-back frames on
+                   pedestal stage, so with back-to-     stage that uses it and written      every cell against the model
+                   back frames a sample read a          back within four cycles. The
+                   baseline one update old and          specification lists the reading
+                   stale filter taps.                   stage and writing edge of each.
+   R2    high      The cell kept the product            The cell keeps ``x1`` and ``y1``    ``config_writes``: ``tail_p`` written
+                   ``p y1``, so a write of ``p`` in     and forms both products in each     in a 40-cycle idle gap, against the
+                   an idle gap left the next sample     sample's own pass.                  model
+                   about 122 LSB off, with a lag
+                   that depended on the gap.
+   R3    high      Flops behind clock gates whose       The synchronized reset is ORed      four-state simulation after reset;
+                   enables were low in reset kept       into every gate enable, valid       ``registers`` reads every default
+                   their power-up values, and           flops take the ungated clock, and   right after reset; gate simulation
+                   gated valids stayed unknown.         a lane start takes the state as     from random starts
+                                                        zero in the samples themselves.
+   R4    high      The abutted exchange path had no     Every port has a buffer. The        sign-off timing in ``func`` at the
+                   hold budget: about -50 ps on         sender holds its outputs 6% of      fast corner; the row check's hold
+                   ASAP7 and -0.14 ns on IHP at the     the period past its mean clock,     slack on every exchange path
+                   fast corner.                         and the receiver counts on 3%.
+   R5    medium    With odd ``LANES`` the west          The west input passes a delay       ``tests/run_lanes.sh`` at ``LANES``
+                   amplitude was overwritten by the     line (six registers, see S4).       = 1 and 3; lane ports are vectors
+                   next frame before use, and           Lane ports are vectors indexed by
+                   named lane ports could not exist.    lane.
+   R6    medium    A core reset cleared a read's        The core side's handshake,          ``reset_handshake``: core reset at
+                   completion in flight, so             completion level and read hold      each phase of a read and a write
+                   ``reg_ack`` rose with wrong data     are reset by the register-port
+                   and the request was acknowledged     reset only.
+                   twice.
+   R7    medium    After a core reset the stream        A lane is pending a start after     ``core_reset``: stream through the
+                   went on and a mid-frame sample       reset and starts at the next        reset and a marked sample in the
+                   was taken as phase 0.                frame marker with zero state.       first cycle after it
+   R8    medium    Coefficients registered one stage    Each coefficient has one reading    ``config_writes`` on every
+                   ahead of their multiplier took       stage, listed in the                coefficient class
+                   effect a cycle later than the        specification and used by the
+                   write rule said.                     model.
+   R9    medium    14 registers were called 14          Latency is defined from the edge    ``workload``: ``FIGURE
+                   cycles, while latency from the       that loads R0 to the edge that      latency_cycles`` against 13 and the
+                   capturing edge is 13.                loads R13: 13 cycles, 16 with odd   locked goal
+                                                        ``LANES``.
+   R10   medium    The whole IR-drop limit was given    Partly taken: the block aims at     sign-off ``ir`` from the strap
+                   to the block, while the chip's       half of the limit, and the          crossings; the figure against half
+                   drop to the strap crossings adds     integration notes give the rest     the limit
+                   to it.                               to the chip.
+   S1    high      The tail canceller rounded its       ``y1`` keeps twelve fraction bits   ``tail_decay``: after a pulse with
+                   fed-back output to whole counts.     and the recursion rounds at that    ``tail_p`` = 4000, the output falls
+                   With ``p`` = 4000 and ``y`` = 21     precision. The output is rounded    to zero within 150 samples
+                   the output stuck at 21 and the       to whole counts only on the way
+                   baseline learned a false offset.     to the baseline stage.
+   S2    medium    The reset synchronizer asserted      Two plain flops follow the          structure of ``frec_reset_sync``;
+                   asynchronously into synchronous      asynchronously asserted stage in    sign-off ``crossings`` (reset
+                   resets and gate enables, so flops    each domain, and every reset and    scheme); ``core_reset`` and
+                   could reset on different edges       gate enable is driven from the      ``port_reset``
+                   and a gate latch could go            second, so assertion and release
+                   metastable.                          both follow a clock edge.
+   S3    medium    A phase 0 sample without a marker    Such a sample is a frame error:     ``frames``: the first sample of a
+                   was taken as the cell of phase 0,    it is dropped with the rest of      frame lost with its marker
+                   sending three results to wrong       the frame, and the lane accepts
+                   cells and dropping the next good     the next marker that comes four
+                   frame.                               or more cycles after its last
+                                                        accepted sample.
+   S4    medium    With odd ``LANES`` the west          The west slot is the sixth          ``tests/run_lanes.sh``: a live row at
+                   neighbour arrives six cycles         register after the west input       ``LANES`` = 1 in which cell 0's west
+                   before its use, so a three-cycle     flop, and an exchange valid is      crosstalk must be subtracted
+                   tap read an empty slot and cell 0    high for one cycle per edge-cell
+                   never had its west crosstalk         amplitude.
+                   subtracted.
+   ====  ========  ===================================  ==================================  =====================================
+
+One point was clarified without a fault: the ``reg_`` inputs are registered on ``cfg_clk`` at
+the port before anything crosses into the core domain, so their input delay and the crossing
+are timed separately.
+
+The frame rule in the plan accepted a marker only four cycles after the faulty sample. The
+specification counts from the last accepted sample instead, which keeps every cell's samples
+four cycles apart and accepts the next good frame in the case of S3.

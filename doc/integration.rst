@@ -1,0 +1,57 @@
+=================
+Integration notes
+=================
+
+FREC is placed in an east-west row of abutted instances: 32 on the ASAP7 chip and 8 on the
+IHP SG13G2 chip. Abutted instances join their neighbour pins without routing, share their
+supply straps, and take the same core clock from the chip's trunk, which drops between array
+positions at the southwest corner of each instance.
+
+Row requirements
+================
+
+The chip must meet these rules for the results to be those of the specification:
+
+* Every lane of every instance in a row receives its frame marker in the same ``clk`` cycle.
+* Idle cycles fall between whole frames. On ASAP7, 250 of every 265 cycles carry samples, and
+  on IHP 40 of every 43.75.
+* The end instances of a row tie ``west_in_amp``, ``west_in_valid`` (west end) and
+  ``east_in_amp``, ``east_in_valid`` (east end) to zero.
+* The core clock reaches every instance of a row with the same insertion delay, within the
+  skew share of the exchange budget below.
+
+A lane that breaks the frame rules still gives defined results, as the specification states,
+and reports the break in ``STATUS``.
+
+Exchange budget
+===============
+
+An exchange path runs from a flop beside the sender's pin, through the abutted pins, to a flop
+beside the receiver's pin. Both ends see the same insertion delay, so the budgets count from
+the mean clock arrival at the registers.
+
+.. table:: Exchange budget, percent of the clk period
+
+   ========================  =======  =========  ==========
+   Item                      Share    ASAP7      IHP
+   ========================  =======  =========  ==========
+   sender, setup             50%      472 ps     2.86 ns
+   receiver, setup           50%      472 ps     2.86 ns
+   sender output held        6%       57 ps      0.34 ns
+   receiver hold credit      3%       28 ps      0.17 ns
+   skew between instances    3%       28 ps      0.17 ns
+   ========================  =======  =========  ==========
+
+The sender holds each output for at least 6% of the period past its mean clock arrival, and the
+receiver counts on at most 3%, which leaves 3% of the period for clock skew between adjacent
+instances. The chip has no wire in which to add hold delay, so this skew share is a
+requirement on the chip's clock distribution.
+
+Power
+=====
+
+The block's supply pins are its top straps: M6 horizontal straps on ASAP7 and Metal5 horizontal
+straps on IHP. The chip feeds them where its own straps, on M7 (ASAP7) or TopMetal1 (IHP),
+cross them. Strap offsets are the same in every instance, so straps of abutted instances join.
+The static IR drop limit is 2% per rail on ASAP7 and 3% on IHP. The block aims at half of it,
+measured from the crossings, and leaves the other half to the chip's drop down to the crossings.
