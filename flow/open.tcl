@@ -3,6 +3,9 @@ set build $::env(FLOW_BUILD)
 source [file join [file dirname [info script]] $kit kit.tcl]
 
 # corners
+if {$message_script ne ""} {
+    source $message_script
+}
 define_corners slow fast
 foreach corner {slow fast} {
     foreach library $libraries($corner) {
@@ -23,3 +26,30 @@ if {$::env(FLOW_INPUT) eq "synth.v"} {
 }
 set block [ord::get_db_block]
 set_dont_use $dont_use
+
+# module paths
+# Instance names keep the module path of the synthesized netlist, with its escapes, so the
+# paths are matched as plain text.
+set module_of [dict create]
+set listing [open $build/modules.txt]
+foreach line [split [string trim [read $listing]] \n] {
+    regexp {^(\S+) (\S+)$} $line -> path module
+    dict set module_of $path $module
+}
+close $listing
+
+set synchronizers {}
+dict for {path module} $module_of {
+    if {[regexp {(^|\\)frec_(reset_)?sync(_|\\|$)} $module]} {
+        lappend synchronizers $path/
+    }
+}
+
+proc in_synchronizer {name} {
+    foreach prefix $::synchronizers {
+        if {[string first $prefix $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}

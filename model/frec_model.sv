@@ -33,7 +33,7 @@ package frec_model_pkg;
     bit     frame;
     int     code;
     longint t;
-    int     cell;
+    int     cell_index;
     bit     start;
     longint x;
     int     tail_q;
@@ -67,7 +67,7 @@ package frec_model_pkg;
   } access_t;
 
   typedef struct {
-    longint  edge;
+    longint  edge_count;
     bit [3:0] reset_sync;
 
     // coefficient banks
@@ -189,7 +189,7 @@ package frec_model_pkg;
       crosstalk_stage = 8 + wait_regs + 1;
       output_stage = 8 + wait_regs + 3;
       st = '{default: '0};
-      st.edge = 0;
+      st.edge_count = 0;
       st.reset_sync = 4'b0000;
       reset_core();
       clear_tally();
@@ -220,8 +220,8 @@ package frec_model_pkg;
       return (lane % 2 == 0) ? 4 * lane + 3 - phase : 4 * lane + phase;
     endfunction
 
-    function int lane_of(int cell);
-      return cell / 4;
+    function int lane_of(int cell_index);
+      return cell_index / 4;
     endfunction
 
     function bit in_reset();
@@ -300,7 +300,7 @@ package frec_model_pkg;
 
     // register map
     function int read_word(int addr);
-      int cell;
+      int cell_index;
       int word;
       if (addr == 0) return 16'h4610 + lanes;
       if (addr == 1) return int'(st.lane_enable);
@@ -312,18 +312,18 @@ package frec_model_pkg;
       end
       if (addr < 8) return 0;
       if (addr < 8'h68) begin
-        cell = (addr - 8) / 8;
+        cell_index = (addr - 8) / 8;
         word = (addr - 8) % 8;
-        if (cell >= cells) return 0;
+        if (cell_index >= cells) return 0;
         case (word)
-          0: return st.pedestal[cell];
-          1: return st.tail_q[cell];
-          2: return st.tail_p[cell];
-          3: return st.base_gain[cell];
-          4: return st.base_thresh[cell];
-          5: return st.weight_set[cell];
-          6: return st.couple_west[cell] & 16'h03ff;
-          default: return st.couple_east[cell] & 16'h03ff;
+          0: return st.pedestal[cell_index];
+          1: return st.tail_q[cell_index];
+          2: return st.tail_p[cell_index];
+          3: return st.base_gain[cell_index];
+          4: return st.base_thresh[cell_index];
+          5: return st.weight_set[cell_index];
+          6: return st.couple_west[cell_index] & 16'h03ff;
+          default: return st.couple_east[cell_index] & 16'h03ff;
         endcase
       end
       if (addr < 8'h80) return st.weights[(addr - 8'h68) / 6][(addr - 8'h68) % 6] & 16'h03ff;
@@ -355,7 +355,7 @@ package frec_model_pkg;
 
     // STATUS is left to the edge, which merges the clear with new frame errors
     function void write_word(int addr, int data);
-      int cell;
+      int cell_index;
       int word;
       if (addr == 1) begin
         for (int l = 0; l < lanes; l++) st.lane_enable[l] = data[l];
@@ -363,18 +363,18 @@ package frec_model_pkg;
       end
       if (addr < 8) return;
       if (addr < 8'h68) begin
-        cell = (addr - 8) / 8;
+        cell_index = (addr - 8) / 8;
         word = (addr - 8) % 8;
-        if (cell >= cells) return;
+        if (cell_index >= cells) return;
         case (word)
-          0: st.pedestal[cell] = data & 12'hfff;
-          1: st.tail_q[cell] = data & 12'hfff;
-          2: st.tail_p[cell] = data & 12'hfff;
-          3: st.base_gain[cell] = data & 8'hff;
-          4: st.base_thresh[cell] = data & 12'hfff;
-          5: st.weight_set[cell] = data & 2'h3;
-          6: st.couple_west[cell] = sign_extend(data, 10);
-          default: st.couple_east[cell] = sign_extend(data, 10);
+          0: st.pedestal[cell_index] = data & 12'hfff;
+          1: st.tail_q[cell_index] = data & 12'hfff;
+          2: st.tail_p[cell_index] = data & 12'hfff;
+          3: st.base_gain[cell_index] = data & 8'hff;
+          4: st.base_thresh[cell_index] = data & 12'hfff;
+          5: st.weight_set[cell_index] = data & 2'h3;
+          6: st.couple_west[cell_index] = sign_extend(data, 10);
+          default: st.couple_east[cell_index] = sign_extend(data, 10);
         endcase
         return;
       end
@@ -421,7 +421,7 @@ package frec_model_pkg;
     function longint lane_slot(int lane, int slot, int expected_cell, int coupling, source_t source);
       record_t rec;
       rec = st.pipe[lane][8 + slot];
-      if (!rec.valid || rec.cell != expected_cell) return 0;
+      if (!rec.valid || rec.cell_index != expected_cell) return 0;
       if (rec.amplitude != 0 && coupling != 0) tally.sources[source]++;
       return rec.amplitude;
     endfunction
@@ -433,20 +433,20 @@ package frec_model_pkg;
     endfunction
 
     // odd lane counts take the west slot from the delay line, because the input flop holds the next frame by then
-    function longint west_neighbour(int lane, int cell, int coupling);
-      if (cell == 0) begin
+    function longint west_neighbour(int lane, int cell_index, int coupling);
+      if (cell_index == 0) begin
         if (wait_regs == 2) return exchange_slot(st.west_in_valid, st.west_in_amp, coupling, SOURCE_WEST_EXCHANGE);
         return exchange_slot(st.west_delay_valid[WEST_DELAY-1], st.west_delay_amp[WEST_DELAY-1], coupling,
                              SOURCE_WEST_EXCHANGE);
       end
-      if (lane_of(cell - 1) != lane) return lane_slot(lane - 1, wait_regs, cell - 1, coupling, SOURCE_OTHER_LANE);
-      return lane_slot(lane, (lane % 2 == 0) ? wait_regs - 1 : wait_regs + 1, cell - 1, coupling, SOURCE_OWN_LANE);
+      if (lane_of(cell_index - 1) != lane) return lane_slot(lane - 1, wait_regs, cell_index - 1, coupling, SOURCE_OTHER_LANE);
+      return lane_slot(lane, (lane % 2 == 0) ? wait_regs - 1 : wait_regs + 1, cell_index - 1, coupling, SOURCE_OWN_LANE);
     endfunction
 
-    function longint east_neighbour(int lane, int cell, int coupling);
-      if (cell == cells - 1) return exchange_slot(st.east_in_valid, st.east_in_amp, coupling, SOURCE_EAST_EXCHANGE);
-      if (lane_of(cell + 1) != lane) return lane_slot(lane + 1, wait_regs, cell + 1, coupling, SOURCE_OTHER_LANE);
-      return lane_slot(lane, (lane % 2 == 0) ? wait_regs + 1 : wait_regs - 1, cell + 1, coupling, SOURCE_OWN_LANE);
+    function longint east_neighbour(int lane, int cell_index, int coupling);
+      if (cell_index == cells - 1) return exchange_slot(st.east_in_valid, st.east_in_amp, coupling, SOURCE_EAST_EXCHANGE);
+      if (lane_of(cell_index + 1) != lane) return lane_slot(lane + 1, wait_regs, cell_index + 1, coupling, SOURCE_OTHER_LANE);
+      return lane_slot(lane, (lane % 2 == 0) ? wait_regs + 1 : wait_regs - 1, cell_index + 1, coupling, SOURCE_OWN_LANE);
     endfunction
 
     // lane front, stage 1
@@ -483,7 +483,7 @@ package frec_model_pkg;
         return result;
       end
       result.valid = 1;
-      result.cell = cell_of(lane, phase);
+      result.cell_index = cell_of(lane, phase);
       result.start = st.pending[lane];
       if (result.start) tally.start_samples++;
       if (phase == 3) st.pending[lane] = 0;
@@ -492,73 +492,73 @@ package frec_model_pkg;
       st.last_accept[lane] = rec.t;
       tally.accepted++;
       accepted_edges[lane].push_back(rec.t);
-      result.x = longint'(rec.code) - longint'(st.pedestal[result.cell]);
+      result.x = longint'(rec.code) - longint'(st.pedestal[result.cell_index]);
       note(result.x, POINT_X);
-      result.tail_q = st.tail_q[result.cell];
-      result.tail_p = st.tail_p[result.cell];
+      result.tail_q = st.tail_q[result.cell_index];
+      result.tail_p = st.tail_p[result.cell_index];
       return result;
     endfunction
 
     function record_t advance(int lane, int stage, record_t rec);
       record_t result;
-      int cell;
+      int cell_index;
       longint sum;
       longint residual;
       longint z1;
       longint z2;
       result = rec;
       if (!rec.valid) return result;
-      cell = rec.cell;
+      cell_index = rec.cell_index;
 
       if (stage == 2) begin
-        result.x1 = rec.start ? 0 : st.x1[cell];
-        result.y1 = rec.start ? 0 : st.y1[cell];
+        result.x1 = rec.start ? 0 : st.x1[cell_index];
+        result.y1 = rec.start ? 0 : st.y1[cell_index];
       end
 
       if (stage == 4) begin
         sum = 4096 * rec.x - longint'(rec.tail_q) * rec.x1
               + round_at(longint'(rec.tail_p) * rec.y1, 12, POINT_POLE);
         result.y = clamp_at(sum, 28, POINT_Y);
-        st.x1[cell] = rec.x;
-        st.y1[cell] = result.y;
-        result.base_gain = st.base_gain[cell];
-        result.base_thresh = st.base_thresh[cell];
+        st.x1[cell_index] = rec.x;
+        st.y1[cell_index] = result.y;
+        result.base_gain = st.base_gain[cell_index];
+        result.base_thresh = st.base_thresh[cell_index];
       end
 
       if (stage == 5) begin
         longint base;
         result.yi = clamp_at(round_at(rec.y, 12, POINT_YI), 16, POINT_YI);
-        base = rec.start ? 0 : st.base[cell];
+        base = rec.start ? 0 : st.base[cell_index];
         residual = 256 * result.yi - base;
         result.z = clamp_at(round_at(residual, 8, POINT_Z), 16, POINT_Z);
         if (residual < 256 * longint'(rec.base_thresh) && -residual < 256 * longint'(rec.base_thresh))
           result.base_next = base + round_half_up(longint'(rec.base_gain) * residual, 8);
         else
           result.base_next = base;
-        for (int k = 0; k < 6; k++) result.weight[k] = st.weights[st.weight_set[cell]][k];
+        for (int k = 0; k < 6; k++) result.weight[k] = st.weights[st.weight_set[cell_index]][k];
       end
 
       if (stage == 6) begin
-        z1 = rec.start ? 0 : st.z1[cell];
-        z2 = rec.start ? 0 : st.z2[cell];
+        z1 = rec.start ? 0 : st.z1[cell_index];
+        z2 = rec.start ? 0 : st.z2[cell_index];
         sum = rec.weight[0] * rec.z + rec.weight[1] * z1 + rec.weight[2] * z2;
         result.amplitude = clamp_at(round_at(sum, 8, POINT_A), 18, POINT_A);
         sum = rec.weight[3] * rec.z + rec.weight[4] * z1 + rec.weight[5] * z2;
         result.amplitude_time = clamp_at(round_at(sum, 8, POINT_T), 18, POINT_T);
-        st.z2[cell] = z1;
-        st.z1[cell] = rec.z;
-        st.base[cell] = rec.base_next;
+        st.z2[cell_index] = z1;
+        st.z1[cell_index] = rec.z;
+        st.base[cell_index] = rec.base_next;
       end
 
       if (stage == couple_stage) begin
-        result.couple_west = st.couple_west[cell];
-        result.couple_east = st.couple_east[cell];
+        result.couple_west = st.couple_west[cell_index];
+        result.couple_east = st.couple_east[cell_index];
       end
 
       if (stage == crosstalk_stage) begin
         sum = 1024 * rec.amplitude
-              - longint'(rec.couple_west) * west_neighbour(lane, cell, rec.couple_west)
-              - longint'(rec.couple_east) * east_neighbour(lane, cell, rec.couple_east);
+              - longint'(rec.couple_west) * west_neighbour(lane, cell_index, rec.couple_west)
+              - longint'(rec.couple_east) * east_neighbour(lane, cell_index, rec.couple_east);
         result.res_amp = clamp_at(round_at(sum, 10, POINT_RES), 18, POINT_RES);
       end
       return result;
@@ -573,7 +573,7 @@ package frec_model_pkg;
       record_t next_pipe [MAX_LANES][MAX_STAGES];
       record_t out_rec;
 
-      st.edge++;
+      st.edge_count++;
       reset_now = !st.reset_sync[3];
 
       // reset synchronizer, two flops with asynchronous assertion and two plain flops
@@ -584,11 +584,11 @@ package frec_model_pkg;
       write_now = 0;
       if (st.access.active && !st.access.done) begin
         if (!st.access.started) begin
-          if (st.edge >= st.access.start_min && !reset_now) begin
+          if (st.edge_count >= st.access.start_min && !reset_now) begin
             st.access.started = 1;
-            st.access.apply_edge = st.edge + 1;
+            st.access.apply_edge = st.edge_count + 1;
           end
-        end else if (st.edge == st.access.apply_edge) begin
+        end else if (st.edge_count == st.access.apply_edge) begin
           st.access.done = 1;
           if (reset_now) st.access.read_value = 0;
           else begin
@@ -610,7 +610,7 @@ package frec_model_pkg;
         if (out_rec.valid) begin
           st.res_amp[l] = out_rec.res_amp;
           st.res_time[l] = out_rec.amplitude_time;
-          st.res_cell[l] = out_rec.cell;
+          st.res_cell[l] = out_rec.cell_index;
           st.res_valid[l] = 1;
           if (accepted_edges[l].size() > 0) void'(accepted_edges[l].pop_front());
         end else begin
@@ -619,12 +619,12 @@ package frec_model_pkg;
       end
 
       st.west_out_valid = 0;
-      if (st.pipe[0][8].valid && st.pipe[0][8].cell == 0) begin
+      if (st.pipe[0][8].valid && st.pipe[0][8].cell_index == 0) begin
         st.west_out_valid = 1;
         st.west_out_amp = st.pipe[0][8].amplitude;
       end
       st.east_out_valid = 0;
-      if (st.pipe[lanes-1][8].valid && st.pipe[lanes-1][8].cell == cells - 1) begin
+      if (st.pipe[lanes-1][8].valid && st.pipe[lanes-1][8].cell_index == cells - 1) begin
         st.east_out_valid = 1;
         st.east_out_amp = st.pipe[lanes-1][8].amplitude;
       end
@@ -636,7 +636,7 @@ package frec_model_pkg;
         fresh.valid = in.smp_valid[l];
         fresh.frame = in.smp_frame[l];
         fresh.code = in.smp_data[l] & 12'hfff;
-        fresh.t = st.edge;
+        fresh.t = st.edge_count;
         next_pipe[l][0] = fresh;
       end
       for (int l = 0; l < lanes; l++)

@@ -60,16 +60,16 @@ module frec #(
   logic [LANES-1:0]      lane_error;
   logic [LANES-1:0]      running;
 
-  // lane slots, not every lane's copy has a reader at every LANES
+  // a single lane has no neighbour lane to read its line slot
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][17:0] line_amp;
   logic [LANES-1:0][3:0]  line_cell;
   logic [LANES-1:0]       line_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][17:0] edge_amp;
   logic [LANES-1:0][3:0]  edge_cell;
   logic [LANES-1:0]       edge_valid;
   logic [LANES-1:0][3:0]  lane_res_cell;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [17:0] west_slot_amp;
   logic        west_slot_valid;

@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # libraries
+set message_script $platform/liberty_suppressions.tcl
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -39,6 +40,10 @@ set remove_synthesis_buffers 0
 set pin_layer(vertical) M3
 set pin_layer(horizontal) M4
 set pin_length 0.192
+set region_edge 2.16
+set region_gap 1.08
+set pin_step(vertical) 3
+set pin_step(horizontal) 4
 set edge_layers {M2 M3 M4 M5 M6}
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # libraries
+set message_script {}
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -18,12 +19,18 @@ set grid_y 7.56
 set margin_x 4.8
 set margin_y 3.78
 set tracks_script {}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
 set tap_cell {}
 set tap_distance 0
 set remove_synthesis_buffers 1
 set pin_layer(vertical) Metal2
 set pin_layer(horizontal) Metal3
 set pin_length 1.0
+set region_edge 19.2
+set region_gap 9.6
+set pin_step(vertical) 2
+set pin_step(horizontal) 2
 set edge_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5

@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# core clock during scan shift
+create_clock -name clk -period 20 [get_ports clk]
+set_clock_uncertainty -setup 0.6 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# register-port clock
+create_clock -name cfg_clk -period 20 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
+
+# scan shift mode
+# flops take scan data
+set_case_analysis 1 [get_ports scan_en]
+# clock gates held open
+set_case_analysis 1 [get_ports test_mode]
+
+# design rules
+set_max_fanout 8 [current_design]
+
+# chip-side drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.010 [get_ports {west_out_* east_out_*}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# budgets from the mean clock arrival, 30% of the shift period at every port
+set core [at_mean_arrival clk]
+set port [at_mean_arrival cfg_clk]
+
+# core clock ports
+set core_in [get_ports {smp_data[*] smp_valid[*] smp_frame[*] west_in_* east_in_* scan_en test_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_out [get_ports {res_amp[*] res_time[*] res_cell[*] res_valid[*] west_out_* east_out_*
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 6.0 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 6.0 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# register-port clock ports
+set port_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[8]}]
+set port_out [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
+set_input_delay {*}$port -max 6.0 $port_in
+set_input_delay {*}$port -min 0 $port_in
+set_output_delay {*}$port -max 6.0 $port_out
+set_output_delay {*}$port -min 0 $port_out
+
+# clock-domain crossings
+# clk and cfg_clk are asynchronous. Every crossing is a level into a two-flop synchronizer or
+# data held stable under such a level, so its delay is bounded to one core period and its hold
+# is not checked.
+set_max_delay 5.714 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# the completion level and the read hold return the same way
+set_max_delay 5.714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# asynchronous resets
+# rst_n and cfg_rst_n clear the reset synchronizers at once and are released on their clocks,
+# so they are bounded to one core period and have no hold check.
+set_max_delay 5.714 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
