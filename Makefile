@@ -1,7 +1,7 @@
 KITS := asap7 sg13g2
 LANE_COUNTS := 1 2 3
 
-.PHONY: test lock elaborate
+.PHONY: test lock elaborate bench lanes
 
 test:
 	sh scripts/test.sh
@@ -11,3 +11,14 @@ lock:
 
 elaborate:
 	for kit in $(KITS); do for lanes in $(LANE_COUNTS); do sh scripts/elaborate.sh $$kit $$lanes || exit 1; done; done
+
+# testbench on the RTL, both levels
+bench:
+	for kit in $(KITS); do signoff run signoff/frec_$$kit.toml --only lock,design,bench --out build/bench/$$kit || exit 1; done
+
+# testbench at LANES = 1 and 3
+lanes:
+	sh tests/run_lanes.sh
+
+# synthesis, floorplan, power grid, scan and placement stages
+-include flow.mk

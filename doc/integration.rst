@@ -55,3 +55,20 @@ straps on IHP. The chip feeds them where its own straps, on M7 (ASAP7) or TopMet
 cross them. Strap offsets are the same in every instance, so straps of abutted instances join.
 The static IR drop limit is 2% per rail on ASAP7 and 3% on IHP. The block aims at half of it,
 measured from the crossings, and leaves the other half to the chip's drop down to the crossings.
+
+The power analysis of the block assumes the chip straps below. The chip's straps run north to
+south over the macro, VDD and VSS alternating, and the block is fed only where they cross its
+own top straps of the same net.
+
+.. table:: Chip straps over the macro
+
+   ======  ==========  ================  ===========================  ==========================
+   Kit     Layer       Pitch of a pair   VDD offset from west edge     VSS offset from west edge
+   ======  ==========  ================  ===========================  ==========================
+   ASAP7   M7          10.8 um           2.7 um                        8.1 um
+   IHP     TopMetal1   100.8 um          25.2 um                       75.6 um
+   ======  ==========  ================  ===========================  ==========================
+
+The offsets repeat at the pitch across the whole macro width. A chip whose straps are sparser,
+or offset so that fewer crossings fall on the macro, must show that its own drop plus the
+block's stays within the limit.

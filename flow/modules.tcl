@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_verilog $build/synth.v
+read_verilog $build/synth/frec.v
 link_design -hier frec
 
 set listing [open $build/modules.txt w]

@@ -14,12 +14,12 @@ foreach corner {slow fast} {
 }
 
 # design
-if {$::env(FLOW_INPUT) eq "synth.v"} {
+if {$::env(FLOW_INPUT) eq "synth"} {
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
-    read_verilog $build/synth.v
+    read_verilog $build/synth/frec.v
     link_design frec
 } else {
     read_db $build/$::env(FLOW_INPUT)

@@ -1,5 +1,4 @@
 #!/bin/sh
-# lock, configuration and RTL elaboration checks run on every landing
 passed=0
 failed=0
 
@@ -21,6 +20,7 @@ for kit in asap7 sg13g2; do
   for lanes in 1 2 3; do
     run elaborate-$kit-lanes$lanes sh scripts/elaborate.sh $kit $lanes
   done
+  run xcheck-$kit sh scripts/xcheck.sh $kit
 done
 
 echo "$passed passed, $failed failed"

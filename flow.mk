@@ -1,0 +1,86 @@
+KIT ?= asap7
+THREADS ?= 4
+
+BUILD := build/$(KIT)
+PLATFORM_asap7 := asap7
+PLATFORM_sg13g2 := ihp-sg13g2
+PLATFORM := $(PLATFORM_$(KIT))
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/frec/base
+
+# The ASAP7 platform sets its own DONT_USE_CELLS, so the list only holds from make's command line.
+# DFFHQx4 has no scan twin, and the scan stage swaps DFFHQN for SDFH.
+ORFS_ARGS_asap7 := "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ORFS_ARGS_sg13g2 :=
+ORFS_ARGS := $(ORFS_ARGS_$(KIT))
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+FLOW_ENV := FLOW_KIT=$(KIT) FLOW_BUILD=$(BUILD) TMPDIR=/tmp
+
+RTL := $(sort $(wildcard rtl/$(KIT)/*.sv rtl/*.sv))
+SETTINGS := flow/open.tcl flow/$(KIT)/kit.tcl
+SDC := constraints/$(KIT)/func.sdc
+
+.PHONY: synth floorplan grid scan global place ci-flow early floorplan-check floorplan-check-cases FORCE
+
+synth: $(BUILD)/synth/frec.v
+floorplan: $(BUILD)/floorplan.odb
+grid: $(BUILD)/grid.odb
+scan: $(BUILD)/scan.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/placed.odb
+
+# stage keys
+# A key is the hash of a stage's inputs and of the key before it. It is rewritten only when that
+# hash changes, so a stage is redone for changed content and never for a newer date alone.
+define write_key
+	@mkdir -p $(@D)
+	@(sha256sum $(1); echo '$(2)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/keys/synth: FORCE
+	$(call write_key,$(RTL) flow/$(KIT)/config.mk $(SDC),$(ORFS_ARGS))
+$(BUILD)/keys/floorplan: $(BUILD)/keys/synth FORCE
+	$(call write_key,$< $(SETTINGS) flow/modules.tcl flow/floorplan.tcl)
+$(BUILD)/keys/grid: $(BUILD)/keys/floorplan FORCE
+	$(call write_key,$< $(SETTINGS) flow/grid.tcl)
+$(BUILD)/keys/scan: $(BUILD)/keys/grid FORCE
+	$(call write_key,$< $(SETTINGS) flow/scan.tcl)
+$(BUILD)/keys/global: $(BUILD)/keys/scan FORCE
+	$(call write_key,$< $(SETTINGS) $(SDC) flow/global.tcl)
+$(BUILD)/keys/place: $(BUILD)/keys/global FORCE
+	$(call write_key,$< $(SETTINGS) $(SDC) flow/place.tcl)
+
+# synthesis
+# ORFS stops at its Yosys netlist, because OpenSTA's Verilog reader rejects the signed module
+# ports of the hierarchical netlist. The keyword means nothing in a gate netlist, so it is
+# stripped from the declarations.
+$(BUILD)/synth/frec.v: $(BUILD)/keys/synth
+	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/objects $(ORFS_WORK)/reports
+	mkdir -p $(ORFS_WORK) $(@D)
+	cd $(ORFS_WORK) && TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(KIT)/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+	    NUM_CORES=$(THREADS) $(ORFS_ARGS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	sed -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ORFS_RESULTS)/1_2_yosys.v > $@.new
+	mv $@.new $@
+
+# project stages
+$(BUILD)/modules.txt: $(BUILD)/keys/floorplan $(BUILD)/synth/frec.v
+	mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) $(OPENROAD) flow/modules.tcl > $(BUILD)/logs/modules.log 2>&1 || (tail $(BUILD)/logs/modules.log; exit 1)
+
+$(BUILD)/floorplan.odb: $(BUILD)/keys/floorplan $(BUILD)/modules.txt
+	$(FLOW_ENV) FLOW_INPUT=synth $(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail $(BUILD)/logs/floorplan.log; exit 1)
+
+$(BUILD)/grid.odb: $(BUILD)/keys/grid $(BUILD)/floorplan.odb
+	$(FLOW_ENV) FLOW_INPUT=floorplan.odb $(OPENROAD) flow/grid.tcl > $(BUILD)/logs/grid.log 2>&1 || (tail $(BUILD)/logs/grid.log; exit 1)
+
+$(BUILD)/scan.odb: $(BUILD)/keys/scan $(BUILD)/grid.odb
+	$(FLOW_ENV) FLOW_INPUT=grid.odb $(OPENROAD) flow/scan.tcl > $(BUILD)/logs/scan.log 2>&1 || (tail $(BUILD)/logs/scan.log; exit 1)
+
+$(BUILD)/global.odb: $(BUILD)/keys/global $(BUILD)/scan.odb
+	$(FLOW_ENV) FLOW_INPUT=scan.odb $(OPENROAD) flow/global.tcl > $(BUILD)/logs/global.log 2>&1 || (tail $(BUILD)/logs/global.log; exit 1)
+
+$(BUILD)/placed.odb: $(BUILD)/keys/place $(BUILD)/global.odb
+	$(FLOW_ENV) FLOW_INPUT=global.odb $(OPENROAD) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail $(BUILD)/logs/place.log; exit 1)
