@@ -16,39 +16,39 @@ Lane ports are vectors indexed by lane. Bits ``[12l+11:12l]`` of ``smp_data`` be
 
 .. table:: Ports
 
-   ===================  ===  =============  ==============  ===========  ===========================
-   Port                 Dir  Bits           Edge            Clock        Budget (func)
-   ===================  ===  =============  ==============  ===========  ===========================
-   ``clk``              in   1              south, west end              core clock
-   ``rst_n``            in   1              south, west end asynchronous core reset, active low
-   ``smp_data``         in   12 x LANES     south, lanes    ``clk``      input 40%
-   ``smp_valid``        in   LANES          south, lanes    ``clk``      input 40%
-   ``smp_frame``        in   LANES          south, lanes    ``clk``      input 40%
-   ``cfg_clk``          in   1              south, centre                register-port clock
-   ``cfg_rst_n``        in   1              south, centre   asynchronous register-port reset, active low
-   ``reg_req``          in   1              south, centre   ``cfg_clk``  input 8 ns
-   ``reg_write``        in   1              south, centre   ``cfg_clk``  input 8 ns
-   ``reg_addr``         in   7              south, centre   ``cfg_clk``  input 8 ns
-   ``reg_wdata``        in   16             south, centre   ``cfg_clk``  input 8 ns
-   ``reg_ack``          out  1              south, centre   ``cfg_clk``  output 8 ns
-   ``reg_rdata``        out  16             south, centre   ``cfg_clk``  output 8 ns
-   ``scan_en``          in   1              south           case         0 in func, 1 in shift
-   ``test_mode``        in   1              south           case         0 in func, 1 in shift
-   ``scan_in``          in   9              south           bits 0-7 ``clk``, 8 ``cfg_clk``  input 30%
-   ``scan_out``         out  9              south           bits 0-7 ``clk``, 8 ``cfg_clk``  output 30%
-   ``res_amp``          out  18 x LANES     north, lanes    ``clk``      output 45%
-   ``res_time``         out  18 x LANES     north, lanes    ``clk``      output 45%
-   ``res_cell``         out  CW x LANES     north, lanes    ``clk``      output 45%
-   ``res_valid``        out  LANES          north, lanes    ``clk``      output 45%
-   ``west_in_amp``      in   18             west            ``clk``      input 50%, hold credit 3%
-   ``west_in_valid``    in   1              west            ``clk``      input 50%, hold credit 3%
-   ``west_out_amp``     out  18             west            ``clk``      output 50%, held 6%
-   ``west_out_valid``   out  1              west            ``clk``      output 50%, held 6%
-   ``east_in_amp``      in   18             east            ``clk``      input 50%, hold credit 3%
-   ``east_in_valid``    in   1              east            ``clk``      input 50%, hold credit 3%
-   ``east_out_amp``     out  18             east            ``clk``      output 50%, held 6%
-   ``east_out_valid``   out  1              east            ``clk``      output 50%, held 6%
-   ===================  ===  =============  ==============  ===========  ===========================
+   ==================  ===  ==========  ===============  ==========================================  ===============================
+   Port                Dir  Bits        Edge             Clock                                       Budget (func)
+   ==================  ===  ==========  ===============  ==========================================  ===============================
+   ``clk``             in   1           south, west end                                              core clock
+   ``rst_n``           in   1           south, west end  asynchronous                                core reset, active low
+   ``smp_data``        in   12 x LANES  south, lanes     ``clk``                                     input 40%
+   ``smp_valid``       in   LANES       south, lanes     ``clk``                                     input 40%
+   ``smp_frame``       in   LANES       south, lanes     ``clk``                                     input 40%
+   ``cfg_clk``         in   1           south, centre                                                register-port clock
+   ``cfg_rst_n``       in   1           south, centre    asynchronous                                register-port reset, active low
+   ``reg_req``         in   1           south, centre    ``cfg_clk``                                 input 8 ns
+   ``reg_write``       in   1           south, centre    ``cfg_clk``                                 input 8 ns
+   ``reg_addr``        in   7           south, centre    ``cfg_clk``                                 input 8 ns
+   ``reg_wdata``       in   16          south, centre    ``cfg_clk``                                 input 8 ns
+   ``reg_ack``         out  1           south, centre    ``cfg_clk``                                 output 8 ns
+   ``reg_rdata``       out  16          south, centre    ``cfg_clk``                                 output 8 ns
+   ``scan_en``         in   1           south            case                                        0 in func, 1 in shift
+   ``test_mode``       in   1           south            case                                        0 in func, 1 in shift
+   ``scan_in``         in   9           south            ``clk`` (bits 0 to 7), ``cfg_clk`` (bit 8)  input 30%
+   ``scan_out``        out  9           south            ``clk`` (bits 0 to 7), ``cfg_clk`` (bit 8)  output 30%
+   ``res_amp``         out  18 x LANES  north, lanes     ``clk``                                     output 45%
+   ``res_time``        out  18 x LANES  north, lanes     ``clk``                                     output 45%
+   ``res_cell``        out  CW x LANES  north, lanes     ``clk``                                     output 45%
+   ``res_valid``       out  LANES       north, lanes     ``clk``                                     output 45%
+   ``west_in_amp``     in   18          west             ``clk``                                     input 50%, hold credit 3%
+   ``west_in_valid``   in   1           west             ``clk``                                     input 50%, hold credit 3%
+   ``west_out_amp``    out  18          west             ``clk``                                     output 50%, held 6%
+   ``west_out_valid``  out  1           west             ``clk``                                     output 50%, held 6%
+   ``east_in_amp``     in   18          east             ``clk``                                     input 50%, hold credit 3%
+   ``east_in_valid``   in   1           east             ``clk``                                     input 50%, hold credit 3%
+   ``east_out_amp``    out  18          east             ``clk``                                     output 50%, held 6%
+   ``east_out_valid``  out  1           east             ``clk``                                     output 50%, held 6%
+   ==================  ===  ==========  ===============  ==========================================  ===============================
 
 Budgets are percentages of the clock period, counted from the mean clock arrival at the
 registers. In the shift mode every port is held to 30% of the 20 ns shift period. The scan
@@ -191,7 +191,7 @@ Where requests and events meet
                                                           write is applied or reset, a read returns
                                                           the value before the reset, the default
                                                           or zero
-   a core reset while the completion is on its way       the access finishes with its data, and is
+   a core reset while the completion is on its way        the access finishes with its data, and is
    back                                                   acknowledged once
    a register-port reset while an access is busy          ``reg_ack`` falls; the core completes a
                                                           started write and returns no completion

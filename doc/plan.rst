@@ -1,6 +1,6 @@
-=======================
+=========================
 FREC design specification
-=======================
+=========================
 
 FREC reconstructs calorimeter pulses for a group of readout cells. Each lane takes one 12-bit
 sample per core clock cycle from four cells interleaved round-robin, subtracts the cell's
@@ -386,12 +386,132 @@ Modes
 
 .. table:: Modes
 
-   =====  ===========  ============  ===========================================
+   =====  ===========  =============  ==========================================================
    Mode   ``scan_en``  ``test_mode``  Clocks
-   =====  ===========  ============  ===========================================
-   func   0            0             ``clk`` 0.943 ns (ASAP7), 5.714 ns (IHP); ``cfg_clk`` 20 ns
-   shift  1            1             both at 20 ns
-   =====  ===========  ============  ===========================================
+   =====  ===========  =============  ==========================================================
+   func   0            0              ``clk`` 0.943 ns (ASAP7) or 5.714 ns (IHP), ``cfg_clk`` 20 ns
+   shift  1            1              both at 20 ns
+   =====  ===========  =============  ==========================================================
 
 Setup uncertainty is 3% of each clock's period, hold uncertainty 8 ps on ASAP7 and 50 ps on
 IHP. Timing is signed off with 5% derates, early and late, on cells and nets.
+
+Floorplan
+=========
+
+The macro is a rectangle whose height is 1.6 times its width. The core holds the cell area of
+the synthesized netlist, counted with the scan twins of the scanned flops, at 60% utilization on
+ASAP7 and 58% on IHP. Fixed margins lie between core and die (1.08 by 0.54 um on ASAP7, 4.8 by
+3.78 um on IHP), and core sizes are rounded to the placement grid.
+
+.. table:: Outline at LANES = 2, from the first synthesis
+
+   ======  ==============  ==================  ====================
+   Kit     Cell area       Core area needed    Die
+   ======  ==============  ==================  ====================
+   ASAP7   5,650 um2       9,417 um2           78.19 x 124.74 um
+   IHP     595,624 um2     1,026,938 um2       808.3 x 1,292.8 um
+   ======  ==============  ==================  ====================
+
+The outline is fixed again from each new synthesis until RTL freeze, and locked from then on.
+
+Data flows from south to north. Lane 0 takes the west column and lane 1 the east column. Each
+column stacks the units of its lane from south to north (lane front, tail canceller, baseline,
+optimal filter, crosstalk), each in a placement region as tall as its share of the lane's cell
+area. A spine between the columns holds the register block and register port at its south end
+and the weight sets above them. Channels one region gap wide separate the regions and follow
+the west and east edges, and take the top-level cells, the exchange flops, the synchronizers and
+the buffers that timing repair adds.
+
+Pins
+----
+
+.. table:: Pin placement
+
+   ======  =======================================================  ================  =========
+   Edge    Pins                                                     Layer (ASAP7)     IHP
+   ======  =======================================================  ================  =========
+   south   ``clk`` and ``rst_n`` at the west end, ``smp_*`` under    M3                Metal2
+           each lane, ``reg_*``, ``cfg_*``, ``scan_en`` and
+           ``test_mode`` under the spine, each chain's scan pins
+           under its stripe
+   north   ``res_*`` of each lane over its column                    M3                Metal2
+   west    ``west_*``, at the height of the crosstalk regions        M4                Metal3
+   east    ``east_*``, each at its west partner's height             M4                Metal3
+   ======  =======================================================  ================  =========
+
+Each west pin has the y offset, layer and width of its east partner (``west_in_amp[i]`` with
+``east_out_amp[i]``, ``west_out_amp[i]`` with ``east_in_amp[i]``, and the valids alike), so
+abutted instances connect without routing. At ``LANES`` = 2 the macro has 250 signal pins: 28
+sample, 80 result, 76 exchange, 42 register-port, 20 scan and test, and 4 clock and reset pins.
+Apart from the pins, no signal metal comes within one spacing of the west and east edges.
+
+Signals route on M2 to M6 on ASAP7 and Metal1 to Metal5 on IHP. M7 and above on ASAP7 and
+TopMetal1 and TopMetal2 on IHP belong to the chip.
+
+Power grid
+----------
+
+ASAP7 has M1 and M2 followpins, vertical M5 straps and horizontal M6 straps. IHP has Metal1
+followpins, vertical Metal4 straps and horizontal Metal5 straps. The top horizontal straps
+(M6, Metal5) are the block's supply pins. There is no ring. Strap offsets are the same in every
+instance, so the straps of abutted instances join. The chip feeds the block where its own
+straps cross the block's pins, at the pitch stated in the integration notes. The block aims at
+half of the IR-drop limit (1% on ASAP7, 1.5% on IHP) from those crossings.
+
+Clocking
+========
+
+``clk`` enters at the southwest corner. Its tree runs on the upper routing layers (M4 to M6 on
+ASAP7, Metal3 to Metal5 on IHP), with its wires estimated on M5 and Metal4. The flops' centroid
+lies near the centre of the core, about 60 um from the pin on ASAP7 and 750 um on IHP, and the
+tree fans out from there through the clock gates.
+
+.. table:: Clock insertion budget at the slow corner
+
+   ==================  =========  =========
+   Part                ASAP7      IHP
+   ==================  =========  =========
+   trunk to centroid   80 ps      0.8 ns
+   clock gate          60 ps      0.3 ns
+   tree below          150 ps     1.2 ns
+   total               290 ps     2.3 ns
+   limit               350 ps     2.7 ns
+   ==================  =========  =========
+
+Skew is at most 80 ps on ASAP7 and 0.6 ns on IHP. The port flops on all four edges are held to
+the port-skew window of sign-off (ASAP7 5% of the period or 30 ps, IHP 2% or 300 ps, of the mean
+arrival).
+
+``cfg_clk`` enters under the spine and clocks only the register port, the ninth scan chain and
+its synchronizers, so its tree is small and local.
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers, because the chip balances the
+macro's insertion delay against its own registers.
+
+.. table:: Port budgets in ``func``
+
+   ===================  ===================  =============  ============
+   Ports                Budget               ASAP7          IHP
+   ===================  ===================  =============  ============
+   ``smp_*`` in         40% of the period    377 ps         2.29 ns
+   ``res_*`` out        45%                  424 ps         2.57 ns
+   exchange in, setup   50%                  472 ps         2.86 ns
+   exchange in, hold    credit at most 3%    28 ps          0.17 ns
+   exchange out, setup  50%                  472 ps         2.86 ns
+   exchange out, hold   held at least 6%     57 ps          0.34 ns
+   ``reg_*``            8 ns on cfg_clk      8 ns           8 ns
+   ``scan_*``           30%                  283 ps         1.71 ns
+   ===================  ===================  =============  ============
+
+In ``shift`` every port is held to 30% of the 20 ns shift period. Crossings between ``clk`` and
+``cfg_clk`` and the asynchronous resets are bounded to one core period.
+
+Each exchange port has a flop beside its pin, so a sender spends its clock-to-output and the
+output buffer (about 60 ps on ASAP7 at SS) and a receiver its input buffer and setup (about
+40 ps) of the half period given to it. Register-to-register paths inside the block get the full
+period less 3% uncertainty and the 5% late derate, which leaves about 870 ps on ASAP7 and
+5.26 ns on IHP for clock-to-output, logic and setup.
