@@ -14,6 +14,31 @@ sdc = ["constraints/sg13g2/func.sdc"]
 name = "shift"
 sdc = ["constraints/sg13g2/shift.sdc"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.req_level"]
+reason = "request level of the register port, taken into the core domain by u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.port_write", "u_port.port_addr", "u_port.port_wdata"]
+reason = "held while the request is high; the write bus loads them only when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done_level"]
+reason = "completion level of the core side, taken back into the register-port domain by u_port.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "held until the request falls; reg_rdata loads it only at the edge where the synchronized completion raises reg_ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, each released through its own reset synchronizer in every domain that it clears"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

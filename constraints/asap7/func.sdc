@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 600 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # functional mode
-# The flow sets scan_en_free and leaves scan_en switching, so that the shift paths get hold
-# repair in the same session. The scan mode holds it again.
+# The flow sets scan_en_free to leave scan_en switching, so that placement and repair also
+# see the shift paths and fix their hold. Sign-off holds it at 0 here and at 1 in shift.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     # scan shift off
     set_case_analysis 0 [get_ports scan_en]
@@ -46,6 +46,8 @@ set_output_delay {*}$core -max 424.4 $results
 set_output_delay {*}$core -min 0 $results
 
 # west and east edges, neighbour exchange
+# The pins abut the neighbour's with no wire for hold padding. The partner holds its output
+# 6% of the period past the mean clock and this side counts on only 3% of it.
 set exchange_in [get_ports {west_in_* east_in_*}]
 set exchange_out [get_ports {west_out_* east_out_*}]
 set_input_delay {*}$core -max 471.5 $exchange_in
@@ -74,14 +76,17 @@ set_output_delay {*}$port -max 6000 [get_ports {scan_out[8]}]
 set_output_delay {*}$port -min 0 [get_ports {scan_out[8]}]
 
 # clock-domain crossings
-# clk and cfg_clk are asynchronous. Every crossing is a level into a two-flop synchronizer or
-# data held stable under such a level, so its delay is bounded to one core period and its hold
-# is not checked.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# the completion level and the read hold return the same way
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set into_core [get_pins {u_regs/u_req_sync/meta*/D u_regs/bus_write*/D u_regs/bus_read*/D u_regs/bus_addr*/D u_regs/bus_wdata*/D}]
+set into_port [get_pins {u_port/u_done_sync/meta*/D u_port/reg_rdata*/D}]
+# clk and cfg_clk are asynchronous. The request level enters a two-flop synchronizer, and the
+# write bus takes the held flag, address and data only when the synchronized request starts an
+# access, so these paths are bounded to one core period and have no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to $into_core
+set_false_path -hold -from [get_clocks cfg_clk] -to $into_core
+# The completion level returns through a two-flop synchronizer, and reg_rdata takes the held read
+# data only at the edge where the synchronized completion raises reg_ack.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_port
+set_false_path -hold -from [get_clocks clk] -to $into_port
 
 # asynchronous resets
 # rst_n and cfg_rst_n clear the reset synchronizers at once and are released on their clocks,

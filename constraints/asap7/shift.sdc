@@ -50,14 +50,17 @@ set_output_delay {*}$port -max 6000 $port_out
 set_output_delay {*}$port -min 0 $port_out
 
 # clock-domain crossings
-# clk and cfg_clk are asynchronous. Every crossing is a level into a two-flop synchronizer or
-# data held stable under such a level, so its delay is bounded to one core period and its hold
-# is not checked.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# the completion level and the read hold return the same way
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set into_core [get_pins {u_regs/u_req_sync/meta*/D u_regs/bus_write*/D u_regs/bus_read*/D u_regs/bus_addr*/D u_regs/bus_wdata*/D}]
+set into_port [get_pins {u_port/u_done_sync/meta*/D u_port/reg_rdata*/D}]
+# clk and cfg_clk are asynchronous. The request level enters a two-flop synchronizer, and the
+# write bus takes the held flag, address and data only when the synchronized request starts an
+# access, so these paths are bounded to one core period and have no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to $into_core
+set_false_path -hold -from [get_clocks cfg_clk] -to $into_core
+# The completion level returns through a two-flop synchronizer, and reg_rdata takes the held read
+# data only at the edge where the synchronized completion raises reg_ack.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_port
+set_false_path -hold -from [get_clocks clk] -to $into_port
 
 # asynchronous resets
 # rst_n and cfg_rst_n clear the reset synchronizers at once and are released on their clocks,
