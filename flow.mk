@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/$(KIT)/*.sv rtl/*.sv))
 SETTINGS := flow/open.tcl flow/$(KIT)/kit.tcl
 SDC := constraints/$(KIT)/func.sdc
 
-.PHONY: synth floorplan grid scan global place ci-flow early floorplan-check floorplan-check-cases FORCE
+.PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases picture FORCE
 
 synth: $(BUILD)/synth/frec.v
 floorplan: $(BUILD)/floorplan.odb
@@ -58,10 +58,11 @@ $(BUILD)/keys/place: $(BUILD)/keys/global FORCE
 # stripped from the declarations.
 $(BUILD)/synth/frec.v: $(BUILD)/keys/synth
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/objects $(ORFS_WORK)/reports
-	mkdir -p $(ORFS_WORK) $(@D)
+	mkdir -p $(ORFS_WORK) $(@D) $(BUILD)/logs
 	cd $(ORFS_WORK) && TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$(KIT)/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-	    NUM_CORES=$(THREADS) $(ORFS_ARGS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	    NUM_CORES=$(THREADS) $(ORFS_ARGS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v \
+	    > $(CURDIR)/$(BUILD)/logs/synth.log 2>&1 || (tail $(CURDIR)/$(BUILD)/logs/synth.log; exit 1)
 	sed -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ORFS_RESULTS)/1_2_yosys.v > $@.new
 	mv $@.new $@
 
@@ -84,3 +85,27 @@ $(BUILD)/global.odb: $(BUILD)/keys/global $(BUILD)/scan.odb
 
 $(BUILD)/placed.odb: $(BUILD)/keys/place $(BUILD)/global.odb
 	$(FLOW_ENV) FLOW_INPUT=global.odb $(OPENROAD) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail $(BUILD)/logs/place.log; exit 1)
+
+# floorplan and scan targets
+# The moved-pin case must fail on the exchange pins, and it fails the target if it passes.
+CHECK_DB ?= $(BUILD)/placed.odb
+CHECK = $(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/floorplan_check.tcl
+
+floorplan-check: $(CHECK_DB)
+	$(CHECK) > $(BUILD)/logs/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/logs/floorplan_check.log; exit $$status
+
+floorplan-check-cases: $(CHECK_DB)
+	CHECK_CASE=tests/cases/floorplan_moved_pin.tcl $(CHECK) > $(BUILD)/logs/floorplan_moved_pin.log 2>&1; \
+	    test $$? -eq 1 && grep "^FAIL exchange" $(BUILD)/logs/floorplan_moved_pin.log
+
+# continuous integration
+# Synthesis through global placement, whose stage checks stop on unconstrained endpoints,
+# unmatched SDC names and unconnected supplies, then the floorplan check and the early sign-off.
+ci-flow: $(BUILD)/global.odb
+	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check floorplan-check-cases
+	signoff run signoff/frec_$(KIT).toml --early $(BUILD)/global.odb --out $(BUILD)/early
+
+# placement picture
+picture: $(BUILD)/placed.odb
+	$(FLOW_ENV) $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	FLOW_BUILD=$(BUILD) FLOW_PICTURE=runs/$(KIT)_placement.png QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture.py

@@ -98,9 +98,9 @@ Baseline tracker
    The residual ``r = 256 yi - base`` has eight fraction bits and 25 bits, exact. The output is
    ``z = sat(rnd(r, 8), 16)``. When ``|r| < 256 base_thresh``, the estimate is updated to
    ``base + rnd(base_gain r, 8)``. Because the gain is below one, the new estimate lies
-   between ``base`` and ``256 yi`` and needs no saturation. A threshold of zero stops the
-   update. This is the steady-state Kalman update with a fixed gain, and the threshold keeps
-   pulses out of the estimate.
+   between ``base`` and ``256 yi`` and needs no saturation. Otherwise the estimate is written
+   back unchanged. A threshold of zero stops the update. This is the steady-state Kalman
+   update with a fixed gain, and the threshold keeps pulses out of the estimate.
 
 Optimal filter
    With the cell's weight set ``w = weight_set``, the amplitude is
@@ -115,7 +115,9 @@ Crosstalk
    only the amplitude is corrected.
 
 A sample that starts a lane (see Lane start) reads its cell's state as zero. It writes its
-state as usual.
+state as usual. Every sample writes every state word of its cell, so after a start sample the
+baseline is the zero that it read or the update from zero, never an estimate from before the
+start.
 
 Pipeline
 ========
@@ -134,16 +136,16 @@ Throughput is one sample per lane per cycle.
    ========  =================  ==============================================================
    R0        input              ``smp_*`` registered at the south pins
    R1        pedestal           phase check, cell, ``x``, lane registers for ``tail_q``, ``tail_p``
-   R2        tail canceller 1   read ``x1``, ``y1``, form partial products
-   R3        tail canceller 2   products ``tail_q x1`` and ``tail_p y1``
+   R2        tail canceller 1   read ``x1``, ``y1``, products ``tail_q x1`` and ``tail_p y1`` in carry-save form
+   R3        tail canceller 2   ``4096 x - tail_q x1 + rnd(tail_p y1, 12)`` in carry-save form
    R4        tail canceller 3   sum, round, saturate ``Y``, write ``x1``, ``y1``; lane registers for ``base_gain``, ``base_thresh``
-   R5        baseline           ``yi``, read ``base``, ``r``, ``z``, update decision; lane registers for the six weights of the cell's set
-   R6        optimal filter 1   read ``z1``, ``z2``, products, write ``z1``, ``z2``; write ``base``
-   R7        optimal filter 2   sums, round, saturate ``A`` and ``T``
+   R5        baseline           ``yi``, read ``base``, ``r``, ``z``, update decision; lane registers for the six weights of the cell's set; read ``z1``, ``z2``
+   R6        optimal filter 1   both weighted sums in carry-save form, write ``z1``, ``z2``; ``base`` update in carry-save form
+   R7        optimal filter 2   add, round, saturate ``A`` and ``T``; write ``base``
    R8        amplitude          raw amplitude, line slot L0; source of the exchange outputs
    R9        crosstalk wait 1   line slot L1
    R10       crosstalk wait 2   line slot L2; lane registers for ``couple_west``, ``couple_east``
-   R11       crosstalk 1        read the slots, products; line slot L3
+   R11       crosstalk 1        read the slots, products in carry-save form; line slot L3
    R12       crosstalk 2        sum, round, saturate ``res_amp``
    R13       output             ``res_*`` registered at the north pins
    ========  =================  ==============================================================
@@ -169,8 +171,8 @@ word is read and written back within that distance.
    State               Read in stage   Written at edge     Next read of the cell, at earliest
    ==================  ==============  ==================  ===================================
    ``x1``, ``y1``      2               R4, ``t + 4``       stage 2 of ``t + 4``, edge ``t + 5`` on
-   ``base``            5               R6, ``t + 6``       stage 5 of ``t + 4``, edge ``t + 8`` on
-   ``z1``, ``z2``      6               R6, ``t + 6``       stage 6 of ``t + 4``, edge ``t + 9`` on
+   ``base``            5               R7, ``t + 7``       stage 5 of ``t + 4``, edge ``t + 8`` on
+   ``z1``, ``z2``      5               R6, ``t + 6``       stage 5 of ``t + 4``, edge ``t + 8`` on
    ==================  ==============  ==================  ===================================
 
 Here ``t`` is the edge that loaded the sample into R0. A stage ``n`` read happens in the cycle

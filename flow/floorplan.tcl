@@ -70,8 +70,9 @@ proc paths_of {module_name} {
 
 set lanes {}
 foreach path [paths_of frec_lane] {
-    regexp {gen_lane\\\[(\d+)\\\]} $path -> index
-    lappend lanes [list $index $path]
+    if {[regexp {^gen_lane\\\[(\d+)\\\]\.u_lane$} $path -> index]} {
+        lappend lanes [list $index $path]
+    }
 }
 set lanes [lsort -integer -index 0 $lanes]
 set lane_count [llength $lanes]
@@ -119,12 +120,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# region boxes
+# unit boxes
 # The spine between the lanes holds the register block at its south end and the weight sets
 # above it, at the core's utilization. Each lane column stacks its units from south to north,
-# each as tall as its share of the lane's area. Channels between the boxes and along the west
-# and east edges take the top-level, exchange and synchronizer cells and later the repair
-# buffers.
+# each as tall as its share of the lane's area.
 set register_area [dict get $group_area registers]
 set weight_area [dict get $group_area weights]
 set spine_height [expr {$core_height - 2 * $region_gap}]
@@ -165,17 +164,36 @@ for {set column 0} {$column <= $lane_count} {incr column} {
     set x [expr {$x + $lane_width + $region_gap}]
 }
 
-foreach group [dict keys $boxes] {
-    lassign [dict get $boxes $group] x0 y0 x1 y1
-    set region [odb::dbRegion_create $block $group]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    foreach inst [dict get $group_insts $group] {
-        $region addInst $inst
+# seed placement
+# Each unit's cells start spread over its box, and global placement goes on from there without
+# its own initial placement, so the boxes guide the order. They are not fences, because repair
+# buffers would join no fence and be legalized into the channels, far from their nets.
+proc seed {insts box} {
+    lassign $box x0 y0 x1 y1
+    set k 0
+    foreach inst $insts {
+        set x [expr {$x0 + fmod(0.5 + $k * 0.7548776662, 1.0) * ($x1 - $x0)}]
+        set y [expr {$y0 + fmod(0.5 + $k * 0.5698402910, 1.0) * ($y1 - $y0)}]
+        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $inst setPlacementStatus PLACED
+        incr k
     }
-    puts [format "region %-16s %8.2f %8.2f %8.2f %8.2f  density %.3f" $group $x0 $y0 $x1 $y1 \
+}
+
+foreach group [dict keys $boxes] {
+    set box [dict get $boxes $group]
+    seed [dict get $group_insts $group] $box
+    lassign $box x0 y0 x1 y1
+    puts [format "box %-16s %8.2f %8.2f %8.2f %8.2f  density %.3f" $group $x0 $y0 $x1 $y1 \
         [expr {[dict get $group_area $group] / (($x1 - $x0) * ($y1 - $y0))}]]
 }
+set others {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        lappend others $inst
+    }
+}
+seed $others [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # pins
 proc spread {wanted low high step} {

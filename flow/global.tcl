@@ -1,14 +1,21 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # timing
+# An SDC name that matches nothing stops the stage.
 set scan_en_free 1
-read_sdc constraints/$kit/func.sdc
+tee -variable sdc_report "read_sdc constraints/$kit/func.sdc"
+if {[regexp {STA-\d+\][^\n]*not found} $sdc_report unmatched]} {
+    error "constraints/$kit/func.sdc: $unmatched"
+}
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+
 # global placement
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
 
 # clock of each flop
 # A flop's clock is traced back through clock gates and buffers to its port.
@@ -80,15 +87,45 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend chains [loop_order [dict get $scan_flops cfg_clk]]
 
 # stitching
-set tie_nets {}
+# Every scan port gets a buffer of its own beside its pin, as the other ports have from
+# buffer_ports. The scan outputs were tied low, and after the synthesis buffers are removed
+# several of them can share one tie net, so each is taken off that net first.
+proc buffer_of {port} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::port_buffer} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc pin_of {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+            return $iterm
+        }
+    }
+}
+
+proc place_at_pin {inst port} {
+    set box [$port getBBox]
+    set core [$::block getCoreArea]
+    $inst setLocation [$box xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+}
+
+set old_nets {}
 set chain 0
 foreach flops $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$scan_in getName]]
-        $scan_in connect $previous
+    set buffer [buffer_of $scan_in]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_in_buffer_$chain"]
+        [pin_of $buffer input] connect [$scan_in getNet]
+        [pin_of $buffer output] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        place_at_pin $buffer $scan_in
     }
+    set previous [[pin_of $buffer output] getNet]
     foreach flop $flops {
         set inst [lindex $flop 0]
         [$inst findITerm $scan_data_pin] connect $previous
@@ -100,39 +137,64 @@ foreach flops $chains {
         }
     }
 
-    # the last flop drives the port through a buffer in place of the tie
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$port getNet]
-    $port disconnect
-    lappend tie_nets $tie_net
-    if {[$tie_net getName] eq [$port getName]} {
-        $tie_net rename "[$port getName]_tie"
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$scan_out getNet]
+    lappend old_nets $old_net
+    $scan_out disconnect
+    if {[$old_net getName] eq [$scan_out getName]} {
+        $old_net rename "[$scan_out getName]_tie"
     }
-    set port_net [odb::dbNet_create $block [$port getName]]
-    $port connect $port_net
+    set port_net [odb::dbNet_create $block [$scan_out getName]]
+    $scan_out connect $port_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $previous
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $port_net
-        }
-    }
-    set pin [lindex [$port getBPins] 0]
-    $buffer setLocation [[$pin getBBox] xMin] [[$block getCoreArea] yMin]
-    $buffer setPlacementStatus PLACED
+    [pin_of $buffer input] connect $previous
+    [pin_of $buffer output] connect $port_net
+    place_at_pin $buffer $scan_out
     puts "chain $chain: [llength $flops] flops"
     incr chain
 }
 
-# ties left without a load
-foreach net [lsort -unique $tie_nets] {
-    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-        set tie [[lindex [$net getITerms] 0] getInst]
-        odb::dbNet_destroy $net
-        odb::dbInst_destroy $tie
+# the tie cells and their buffers left without a load
+set nets [lsort -unique $old_nets]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lsearch -all -inline -exact -not [lrange $nets 1 end] $net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1
+            || ![[lindex [$net getITerms] 0] isOutputSignal]} {
+        continue
     }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input [pin_of $driver input]
+    if {$input ne "" && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
 }
 
 global_connect
+
+# stage checks
+# The stage also stops on an endpoint without a clock or a budget and on a supply pin without
+# a net, so that CI fails on them.
+tee -variable setup_report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+if {[string trim $setup_report] ne ""} {
+    error "check_setup: $setup_report"
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins have no net"
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 write_db $build/global.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 # scan flop swap
 # The scan twin has every pin of the plain flop plus scan data and enable, but a different pin
-# count, so each flop is rebuilt under its own name in the same region and its nets are moved
+# count, so each flop is rebuilt under its own name at the same seed and its nets are moved
 # over. Synchronizer and reset-synchronizer flops stay plain.
 set scan_twin [dict create {*}$scan_masters]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
 foreach inst $plain {
     set name [$inst getName]
     set master [[ord::get_db] findMaster [dict get $scan_twin [[$inst getMaster] getName]]]
-    set region [$inst getRegion]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -25,9 +26,8 @@ foreach inst $plain {
     }
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $master $name]
-    if {$region ne "NULL"} {
-        $region addInst $scan
-    }
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
     foreach {pin net} $nets {
         [$scan findITerm $pin] connect $net
     }

@@ -46,6 +46,8 @@ package frec_model_pkg;
     longint yi;
     longint z;
     longint base_next;
+    longint z1;
+    longint z2;
     int     weight[6];
     longint amplitude;
     longint amplitude_time;
@@ -176,9 +178,6 @@ package frec_model_pkg;
     state_t st;
     tally_t tally;
 
-    // accepted samples waiting for their result, for latency figures
-    longint accepted_edges [MAX_LANES][$];
-
     bit [MAX_LANES-1:0] frame_error_now;
 
     function new(int lanes_value);
@@ -200,7 +199,6 @@ package frec_model_pkg;
       copy = new(lanes);
       copy.st = st;
       copy.tally = tally;
-      for (int l = 0; l < MAX_LANES; l++) copy.accepted_edges[l] = accepted_edges[l];
       return copy;
     endfunction
 
@@ -282,7 +280,6 @@ package frec_model_pkg;
         st.res_time[l] = 0;
         st.res_cell[l] = 0;
         st.res_valid[l] = 0;
-        accepted_edges[l].delete();
       end
       st.west_in_amp = 0;
       st.west_in_valid = 0;
@@ -491,7 +488,6 @@ package frec_model_pkg;
       st.phase[lane] = (phase + 1) % 4;
       st.last_accept[lane] = rec.t;
       tally.accepted++;
-      accepted_edges[lane].push_back(rec.t);
       result.x = longint'(rec.code) - longint'(st.pedestal[result.cell_index]);
       note(result.x, POINT_X);
       result.tail_q = st.tail_q[result.cell_index];
@@ -504,8 +500,6 @@ package frec_model_pkg;
       int cell_index;
       longint sum;
       longint residual;
-      longint z1;
-      longint z2;
       result = rec;
       if (!rec.valid) return result;
       cell_index = rec.cell_index;
@@ -536,16 +530,16 @@ package frec_model_pkg;
         else
           result.base_next = base;
         for (int k = 0; k < 6; k++) result.weight[k] = st.weights[st.weight_set[cell_index]][k];
+        result.z1 = rec.start ? 0 : st.z1[cell_index];
+        result.z2 = rec.start ? 0 : st.z2[cell_index];
       end
 
       if (stage == 6) begin
-        z1 = rec.start ? 0 : st.z1[cell_index];
-        z2 = rec.start ? 0 : st.z2[cell_index];
-        sum = rec.weight[0] * rec.z + rec.weight[1] * z1 + rec.weight[2] * z2;
+        sum = rec.weight[0] * rec.z + rec.weight[1] * rec.z1 + rec.weight[2] * rec.z2;
         result.amplitude = clamp_at(round_at(sum, 8, POINT_A), 18, POINT_A);
-        sum = rec.weight[3] * rec.z + rec.weight[4] * z1 + rec.weight[5] * z2;
+        sum = rec.weight[3] * rec.z + rec.weight[4] * rec.z1 + rec.weight[5] * rec.z2;
         result.amplitude_time = clamp_at(round_at(sum, 8, POINT_T), 18, POINT_T);
-        st.z2[cell_index] = z1;
+        st.z2[cell_index] = rec.z1;
         st.z1[cell_index] = rec.z;
         st.base[cell_index] = rec.base_next;
       end
@@ -577,7 +571,8 @@ package frec_model_pkg;
       reset_now = !st.reset_sync[3];
 
       // reset synchronizer, two flops with asynchronous assertion and two plain flops
-      if (!in.rst_n) st.reset_sync = 4'b0000;
+      // the asynchronous pair clears at once, and the two plain flops still take two edges to pass it on
+      if (!in.rst_n) st.reset_sync = {st.reset_sync[2], 3'b000};
       else st.reset_sync = {st.reset_sync[2:0], 1'b1};
 
       // core side of the handshake, reset only by the port
@@ -612,7 +607,6 @@ package frec_model_pkg;
           st.res_time[l] = out_rec.amplitude_time;
           st.res_cell[l] = out_rec.cell_index;
           st.res_valid[l] = 1;
-          if (accepted_edges[l].size() > 0) void'(accepted_edges[l].pop_front());
         end else begin
           st.res_valid[l] = 0;
         end

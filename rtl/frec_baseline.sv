@@ -10,15 +10,14 @@ module frec_baseline (
   output logic [11:0]         read_value,
 
   input  logic                r3_valid,
+  input  logic                r3_start,
   input  logic [1:0]          r3_index,
 
   input  logic                r4_valid,
-  input  logic                r4_start,
   input  logic [3:0]          r4_cell,
   input  logic signed [15:0]  r4_yi,
 
   output logic                r5_valid,
-  output logic                r5_start,
   output logic [3:0]          r5_cell,
   output logic signed [15:0]  r5_z
 );
@@ -27,6 +26,7 @@ module frec_baseline (
   logic [11:0]        thresh_bank [4];
   logic signed [23:0] base_state [4];
 
+  logic [3:0]         r4_select;
   logic [7:0]         r4_gain;
   logic [11:0]        r4_thresh;
 
@@ -39,15 +39,65 @@ module frec_baseline (
   logic signed [15:0] z;
   logic               update;
 
+  logic signed [23:0] r5_base;
   logic               r5_update;
   logic signed [20:0] r5_residual;
   logic [7:0]         r5_gain;
 
-  logic signed [23:0] base_held;
+  logic [7:0]         gain_used;
+  logic [65:0]        base_pair;
+  logic               low_carry;
+
+  logic               r6_valid;
+  logic [1:0]         r6_index;
+  logic [24:0]        r6_base_sum;
+  logic [24:0]        r6_base_carry;
+  logic               r6_base_round;
   logic signed [23:0] base_next;
 
   logic               lane_clk;
   logic               stage5_clk;
+  logic               stage6_clk;
+
+  // 256 base + gain r + 128 in carry-save form, modulo 2^33. The gain is radix-4 Booth recoded
+  // into five rows, which are reduced by 3:2 compressors with the scaled estimate.
+  function automatic logic [65:0] update_sum(input logic [7:0] gain, input logic [20:0] difference, input logic [23:0] estimate);
+    logic [9:0]  digits;
+    logic [32:0] term [17];
+    logic [32:0] negation;
+    logic [32:0] multiple;
+    logic        high;
+    logic        middle;
+    logic        low;
+    logic        negative;
+
+    digits = {2'b00, gain};
+    negation = '0;
+    for (int j = 0; j < 5; j++) begin
+      high = digits[2 * j + 1];
+      middle = digits[2 * j];
+      low = (j == 0) ? 1'b0 : digits[2 * j - 1];
+      negative = high && !(middle && low);
+      if (middle != low) begin
+        multiple = {{12{difference[20]}}, difference};
+      end else if (high != middle) begin
+        multiple = {{11{difference[20]}}, difference, 1'b0};
+      end else begin
+        multiple = '0;
+      end
+      term[j] = (multiple ^ {33{negative}}) << (2 * j);
+      negation[2 * j] = negative;
+    end
+    term[5] = negation;
+    term[6] = {estimate[23], estimate, 8'd128};
+
+    for (int k = 0; k < 5; k++) begin
+      term[7 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[8 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    update_sum = {term[16], term[15]};
+  endfunction
 
   // coefficient banks and cell state
   for (genvar i = 0; i < 4; i++) begin : gen_cell
@@ -74,7 +124,7 @@ module frec_baseline (
 
     frec_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      ((r5_valid && r5_update && r5_cell[1:0] == 2'(i)) || core_rst),
+      .enable      ((r6_valid && r6_index == 2'(i)) || core_rst),
       .test_enable (test_mode),
       .gated_clk   (state_clk)
     );
@@ -129,17 +179,22 @@ module frec_baseline (
     .gated_clk   (lane_clk)
   );
 
+  // the one-hot state select is all clear for a start sample
   always_ff @(posedge lane_clk) begin
     r4_gain <= gain_bank[r3_index];
     r4_thresh <= thresh_bank[r3_index];
+    for (int i = 0; i < 4; i++) begin
+      r4_select[i] <= !r3_start && r3_index == 2'(i);
+    end
   end
 
   // stage 5: residual, output, update decision
   always_comb begin
-    if (r4_start) begin
-      base_read = '0;
-    end else begin
-      base_read = base_state[r4_cell[1:0]];
+    base_read = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (r4_select[i]) begin
+        base_read = base_read | base_state[i];
+      end
     end
   end
 
@@ -180,24 +235,44 @@ module frec_baseline (
   end
 
   always_ff @(posedge stage5_clk) begin
-    r5_start <= r4_start;
     r5_cell <= r4_cell;
+    r5_base <= base_read;
     r5_z <= z;
-    r5_update <= update;
     r5_residual <= residual;
+    r5_update <= update;
     r5_gain <= r4_gain;
   end
 
-  // stage 6: update, written at R6
-  // base is read again rather than carried from stage 5, which is safe because only this sample writes it in between
-  always_comb begin
-    if (r5_start) begin
-      base_held = '0;
+  // stage 6: update in carry-save form
+  // Every sample writes its estimate. A zero gain leaves it unchanged, and a start sample
+  // writes the zero that it read or the update from zero.
+  assign gain_used = r5_update ? r5_gain : 8'd0;
+  assign base_pair = update_sum(gain_used, r5_residual, r5_base);
+  assign low_carry = 1'((9'(base_pair[7:0]) + 9'(base_pair[40:33])) >> 8);
+
+  frec_clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (r5_valid || core_rst),
+    .test_enable (test_mode),
+    .gated_clk   (stage6_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      r6_valid <= 1'b0;
     end else begin
-      base_held = base_state[r5_cell[1:0]];
+      r6_valid <= r5_valid;
     end
   end
 
-  assign base_next = 24'(((33'(base_held) <<< 8) + 33'($signed({1'b0, r5_gain})) * 33'(r5_residual) + 33'sd128) >>> 8);
+  always_ff @(posedge stage6_clk) begin
+    r6_index <= r5_cell[1:0];
+    r6_base_sum <= base_pair[32:8];
+    r6_base_carry <= base_pair[65:41];
+    r6_base_round <= low_carry;
+  end
+
+  // stage 7: add, written at R7
+  assign base_next = 24'(r6_base_sum + r6_base_carry + 25'(r6_base_round));
 
 endmodule

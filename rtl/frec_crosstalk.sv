@@ -74,16 +74,21 @@ module frec_crosstalk #(
   logic               east_present;
   logic signed [17:0] west_amp;
   logic signed [17:0] east_amp;
-  logic signed [27:0] west_product;
-  logic signed [27:0] east_product;
+  logic [59:0]        west_pair;
+  logic [59:0]        east_pair;
 
   logic               neighbour_valid;
   logic [3:0]         neighbour_cell;
   logic signed [17:0] neighbour_amp;
   logic signed [17:0] neighbour_time;
-  logic signed [27:0] neighbour_west_product;
-  logic signed [27:0] neighbour_east_product;
+  logic [29:0]        neighbour_west_sum;
+  logic [29:0]        neighbour_west_carry;
+  logic [29:0]        neighbour_east_sum;
+  logic [29:0]        neighbour_east_carry;
 
+  logic [29:0]        correction_row [5];
+  logic [59:0]        correction_pair;
+  logic signed [29:0] correction_total;
   logic signed [19:0] amp_round;
   logic signed [17:0] amp;
 
@@ -95,6 +100,67 @@ module frec_crosstalk #(
   logic               neighbour_clk;
   logic               sum_clk;
   logic               output_clk;
+
+  // Product of a signed 10-bit coupling and a signed amplitude, modulo 2^30, in carry-save form.
+  // The coupling is radix-4 Booth recoded into five rows, and the rows and their negation bits
+  // are reduced by 3:2 compressors.
+  function automatic logic [59:0] coupling_product(input logic [9:0] coupling, input logic [17:0] amplitude);
+    logic [29:0] term [14];
+    logic [29:0] negation;
+    logic [29:0] multiple;
+    logic        high;
+    logic        middle;
+    logic        low;
+    logic        negative;
+
+    negation = '0;
+    for (int j = 0; j < 5; j++) begin
+      high = coupling[2 * j + 1];
+      middle = coupling[2 * j];
+      low = (j == 0) ? 1'b0 : coupling[2 * j - 1];
+      negative = high && !(middle && low);
+      if (middle != low) begin
+        multiple = {{12{amplitude[17]}}, amplitude};
+      end else if (high != middle) begin
+        multiple = {{11{amplitude[17]}}, amplitude, 1'b0};
+      end else begin
+        multiple = '0;
+      end
+      term[j] = (multiple ^ {30{negative}}) << (2 * j);
+      negation[2 * j] = negative;
+    end
+    term[5] = negation;
+
+    for (int k = 0; k < 4; k++) begin
+      term[6 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[7 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    coupling_product = {term[13], term[12]};
+  endfunction
+
+  // 3:2 reduction of five 30-bit rows to two
+  function automatic logic [59:0] reduce_five(
+    input logic [29:0] row0,
+    input logic [29:0] row1,
+    input logic [29:0] row2,
+    input logic [29:0] row3,
+    input logic [29:0] row4
+  );
+    logic [29:0] term [11];
+
+    term[0] = row0;
+    term[1] = row1;
+    term[2] = row2;
+    term[3] = row3;
+    term[4] = row4;
+    for (int k = 0; k < 3; k++) begin
+      term[5 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[6 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    reduce_five = {term[10], term[9]};
+  endfunction
 
   // coupling banks
   for (genvar i = 0; i < 4; i++) begin : gen_cell
@@ -223,6 +289,9 @@ module frec_crosstalk #(
       west_present = slot_valid[WEST_SOURCE] && slot_cell[WEST_SOURCE] == own_cell - 4'd1;
       west_amp = slot_amp[WEST_SOURCE];
     end
+    if (!west_present) begin
+      west_amp = '0;
+    end
   end
 
   always_comb begin
@@ -233,10 +302,14 @@ module frec_crosstalk #(
       east_present = slot_valid[EAST_SOURCE] && slot_cell[EAST_SOURCE] == own_cell + 4'd1;
       east_amp = slot_amp[EAST_SOURCE];
     end
+    if (!east_present) begin
+      east_amp = '0;
+    end
   end
 
-  assign west_product = west_present ? 28'(couple_west) * 28'(west_amp) : '0;
-  assign east_product = east_present ? 28'(couple_east) * 28'(east_amp) : '0;
+  // products in carry-save form, an absent neighbour counts as zero
+  assign west_pair = coupling_product(couple_west, west_amp);
+  assign east_pair = coupling_product(couple_east, east_amp);
 
   frec_clock_gate u_neighbour_gate (
     .clk         (clk),
@@ -257,8 +330,10 @@ module frec_crosstalk #(
     neighbour_cell <= slot_cell[WAIT];
     neighbour_amp <= slot_amp[WAIT];
     neighbour_time <= slot_time[WAIT];
-    neighbour_west_product <= west_product;
-    neighbour_east_product <= east_product;
+    neighbour_west_sum <= west_pair[29:0];
+    neighbour_west_carry <= west_pair[59:30];
+    neighbour_east_sum <= east_pair[29:0];
+    neighbour_east_carry <= east_pair[59:30];
   end
 
   assign slot_valid[LAST] = neighbour_valid;
@@ -267,7 +342,16 @@ module frec_crosstalk #(
   assign slot_time[LAST] = neighbour_time;
 
   // correction sum, round, saturate
-  assign amp_round = 20'(((30'(neighbour_amp) <<< 10) - 30'(neighbour_west_product) - 30'(neighbour_east_product) + 30'sd512) >>> 10);
+  // Both products are subtracted as inverted pairs plus 4, and the 4 and the rounding constant
+  // 512 sit in the free low bits of 1024 A.
+  assign correction_row[0] = {{2{neighbour_amp[17]}}, neighbour_amp, 10'd516};
+  assign correction_row[1] = ~neighbour_west_sum;
+  assign correction_row[2] = ~neighbour_west_carry;
+  assign correction_row[3] = ~neighbour_east_sum;
+  assign correction_row[4] = ~neighbour_east_carry;
+  assign correction_pair = reduce_five(correction_row[0], correction_row[1], correction_row[2], correction_row[3], correction_row[4]);
+  assign correction_total = correction_pair[29:0] + correction_pair[59:30];
+  assign amp_round = 20'(correction_total >>> 10);
 
   always_comb begin
     if (amp_round[19:17] == 3'b000 || amp_round[19:17] == 3'b111) begin

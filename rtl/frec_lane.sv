@@ -54,20 +54,20 @@ module frec_lane #(
 
   logic               r1_valid;
   logic               r1_start;
+  logic [3:0]         r1_select;
   logic [3:0]         r1_cell;
   logic signed [12:0] r1_x;
   logic [11:0]        r1_tail_q;
   logic [11:0]        r1_tail_p;
 
   logic               r3_valid;
+  logic               r3_start;
   logic [1:0]         r3_index;
   logic               r4_valid;
-  logic               r4_start;
   logic [3:0]         r4_cell;
   logic signed [15:0] r4_yi;
 
   logic               r5_valid;
-  logic               r5_start;
   logic [3:0]         r5_cell;
   logic signed [15:0] r5_z;
 
@@ -112,6 +112,7 @@ module frec_lane #(
     .tail_p_bank  (tail_p_bank),
     .r1_valid     (r1_valid),
     .r1_start     (r1_start),
+    .r1_select    (r1_select),
     .r1_cell      (r1_cell),
     .r1_x         (r1_x),
     .r1_tail_q    (r1_tail_q),
@@ -133,14 +134,15 @@ module frec_lane #(
     .read_value   (tail_read),
     .r1_valid     (r1_valid),
     .r1_start     (r1_start),
+    .r1_select    (r1_select),
     .r1_cell      (r1_cell),
     .r1_x         (r1_x),
     .r1_tail_q    (r1_tail_q),
     .r1_tail_p    (r1_tail_p),
     .r3_valid     (r3_valid),
+    .r3_start     (r3_start),
     .r3_index     (r3_index),
     .r4_valid     (r4_valid),
-    .r4_start     (r4_start),
     .r4_cell      (r4_cell),
     .r4_yi        (r4_yi)
   );
@@ -155,13 +157,12 @@ module frec_lane #(
     .write_data      (bus_wdata[11:0]),
     .read_value      (base_read),
     .r3_valid        (r3_valid),
+    .r3_start        (r3_start),
     .r3_index        (r3_index),
     .r4_valid        (r4_valid),
-    .r4_start        (r4_start),
     .r4_cell         (r4_cell),
     .r4_yi           (r4_yi),
     .r5_valid        (r5_valid),
-    .r5_start        (r5_start),
     .r5_cell         (r5_cell),
     .r5_z            (r5_z)
   );
@@ -175,10 +176,12 @@ module frec_lane #(
     .write_data     (bus_wdata[1:0]),
     .read_value     (filter_read),
     .weights        (weights),
+    .r3_valid       (r3_valid),
+    .r3_start       (r3_start),
+    .r3_index       (r3_index),
     .r4_valid       (r4_valid),
     .r4_index       (r4_cell[1:0]),
     .r5_valid       (r5_valid),
-    .r5_start       (r5_start),
     .r5_cell        (r5_cell),
     .r5_z           (r5_z),
     .r7_valid       (r7_valid),

@@ -19,6 +19,7 @@ module frec_lane_front #(
 
   output logic                r1_valid,
   output logic                r1_start,
+  output logic [3:0]          r1_select,
   output logic [3:0]          r1_cell,
   output logic signed [12:0]  r1_x,
   output logic [11:0]         r1_tail_q,
@@ -163,6 +164,9 @@ module frec_lane_front #(
 
   always_ff @(posedge stage1_clk) begin
     r1_start <= pending;
+    for (int i = 0; i < 4; i++) begin
+      r1_select[i] <= !pending && index == 2'(i);
+    end
     r1_cell <= {2'(LANE), index};
     r1_x <= x;
     r1_tail_q <= tail_q_bank[index];

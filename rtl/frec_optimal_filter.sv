@@ -9,11 +9,14 @@ module frec_optimal_filter (
   output logic [1:0]          read_value,
   input  logic [239:0]        weights,
 
+  input  logic                r3_valid,
+  input  logic                r3_start,
+  input  logic [1:0]          r3_index,
+
   input  logic                r4_valid,
   input  logic [1:0]          r4_index,
 
   input  logic                r5_valid,
-  input  logic                r5_start,
   input  logic [3:0]          r5_cell,
   input  logic signed [15:0]  r5_z,
 
@@ -27,26 +30,97 @@ module frec_optimal_filter (
   logic signed [15:0] z1_state [4];
   logic signed [15:0] z2_state [4];
 
-  logic [1:0]         selected_set;
-  logic signed [9:0]  r5_weight [6];
-
+  logic [3:0]         r4_tap_select;
   logic signed [15:0] z1_read;
   logic signed [15:0] z2_read;
-  logic signed [15:0] tap [3];
-  logic signed [25:0] product [6];
+
+  logic [1:0]         selected_set;
+  logic signed [9:0]  r5_weight [6];
+  logic signed [15:0] r5_z1;
+  logic signed [15:0] r5_z2;
+
+  logic [55:0]        amp_pair;
+  logic [55:0]        time_pair;
 
   logic               r6_valid;
   logic [3:0]         r6_cell;
-  logic signed [25:0] r6_product [6];
+  logic [27:0]        r6_amp_sum;
+  logic [27:0]        r6_amp_carry;
+  logic [27:0]        r6_time_sum;
+  logic [27:0]        r6_time_carry;
 
+  logic signed [27:0] amp_total;
+  logic signed [27:0] time_total;
   logic signed [19:0] amp_round;
   logic signed [19:0] time_round;
   logic signed [17:0] amp;
   logic signed [17:0] time_value;
 
+  logic               select_clk;
   logic               lane_clk;
   logic               stage6_clk;
   logic               stage7_clk;
+
+  // Three-term weighted sum plus the rounding constant, left in carry-save form. Each weight is
+  // radix-4 Booth recoded into five rows, the rows and their negation bits are reduced by 3:2
+  // compressors, and the carry-propagate add is left to stage 7.
+  function automatic logic [55:0] weighted_sum(
+    input logic [9:0]  weight0,
+    input logic [9:0]  weight1,
+    input logic [9:0]  weight2,
+    input logic [15:0] tap0,
+    input logic [15:0] tap1,
+    input logic [15:0] tap2
+  );
+    logic [9:0]  weight [3];
+    logic [27:0] tap [3];
+    logic [27:0] term [50];
+    logic [27:0] negation;
+    logic [27:0] multiple;
+    logic        high;
+    logic        middle;
+    logic        low;
+    logic        negative;
+
+    weight[0] = weight0;
+    weight[1] = weight1;
+    weight[2] = weight2;
+    tap[0] = {{12{tap0[15]}}, tap0};
+    tap[1] = {{12{tap1[15]}}, tap1};
+    tap[2] = {{12{tap2[15]}}, tap2};
+
+    // Booth rows
+    for (int p = 0; p < 3; p++) begin
+      negation = '0;
+      for (int j = 0; j < 5; j++) begin
+        high = weight[p][2 * j + 1];
+        middle = weight[p][2 * j];
+        low = (j == 0) ? 1'b0 : weight[p][2 * j - 1];
+        negative = high && !(middle && low);
+        if (middle != low) begin
+          multiple = tap[p];
+        end else if (high != middle) begin
+          multiple = tap[p] << 1;
+        end else begin
+          multiple = '0;
+        end
+        term[5 * p + j] = (multiple ^ {28{negative}}) << (2 * j);
+        negation[2 * j] = negative;
+      end
+      term[15 + p] = negation;
+    end
+
+    // rounding constant in a free bit of the negation row
+    term[15][7] = 1'b1;
+
+    // 3:2 reduction, oldest rows first
+    for (int k = 0; k < 16; k++) begin
+      term[18 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[19 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    weighted_sum = {term[49], term[48]};
+  endfunction
 
   // weight set bank and cell state
   for (genvar i = 0; i < 4; i++) begin : gen_cell
@@ -77,7 +151,7 @@ module frec_optimal_filter (
         z2 <= '0;
       end else begin
         z1 <= r5_z;
-        z2 <= z1_read;
+        z2 <= r5_z1;
       end
     end
 
@@ -96,8 +170,33 @@ module frec_optimal_filter (
     end
   end
 
-  // stage 5: weight selection into lane registers
+  // stage 4: one-hot tap select, all clear for a start sample
+  frec_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (r3_valid || core_rst),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      r4_tap_select[i] <= !r3_start && r3_index == 2'(i);
+    end
+  end
+
+  // stage 5: weights and taps into lane registers
   assign selected_set = weight_set_bank[r4_index];
+
+  always_comb begin
+    z1_read = '0;
+    z2_read = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (r4_tap_select[i]) begin
+        z1_read = z1_read | z1_state[i];
+        z2_read = z2_read | z2_state[i];
+      end
+    end
+  end
 
   frec_clock_gate u_lane_gate (
     .clk         (clk),
@@ -110,27 +209,13 @@ module frec_optimal_filter (
     for (int k = 0; k < 6; k++) begin
       r5_weight[k] <= weights[(6 * selected_set + k) * 10 +: 10];
     end
+    r5_z1 <= z1_read;
+    r5_z2 <= z2_read;
   end
 
-  // stage 6: taps and products
-  always_comb begin
-    if (r5_start) begin
-      z1_read = '0;
-      z2_read = '0;
-    end else begin
-      z1_read = z1_state[r5_cell[1:0]];
-      z2_read = z2_state[r5_cell[1:0]];
-    end
-  end
-
-  assign tap[0] = r5_z;
-  assign tap[1] = z1_read;
-  assign tap[2] = z2_read;
-
-  // products 0 to 2 are amplitude, 3 to 5 amplitude-times-time
-  for (genvar k = 0; k < 6; k++) begin : gen_product
-    assign product[k] = 26'(r5_weight[k]) * 26'(tap[k % 3]);
-  end
+  // stage 6: weighted sums in carry-save form
+  assign amp_pair = weighted_sum(r5_weight[0], r5_weight[1], r5_weight[2], r5_z, r5_z1, r5_z2);
+  assign time_pair = weighted_sum(r5_weight[3], r5_weight[4], r5_weight[5], r5_z, r5_z1, r5_z2);
 
   frec_clock_gate u_stage6_gate (
     .clk         (clk),
@@ -149,14 +234,17 @@ module frec_optimal_filter (
 
   always_ff @(posedge stage6_clk) begin
     r6_cell <= r5_cell;
-    for (int k = 0; k < 6; k++) begin
-      r6_product[k] <= product[k];
-    end
+    r6_amp_sum <= amp_pair[27:0];
+    r6_amp_carry <= amp_pair[55:28];
+    r6_time_sum <= time_pair[27:0];
+    r6_time_carry <= time_pair[55:28];
   end
 
-  // stage 7: sums, round, saturate
-  assign amp_round = 20'((28'(r6_product[0]) + 28'(r6_product[1]) + 28'(r6_product[2]) + 28'sd128) >>> 8);
-  assign time_round = 20'((28'(r6_product[3]) + 28'(r6_product[4]) + 28'(r6_product[5]) + 28'sd128) >>> 8);
+  // stage 7: carry-propagate add, round, saturate
+  assign amp_total = r6_amp_sum + r6_amp_carry;
+  assign time_total = r6_time_sum + r6_time_carry;
+  assign amp_round = 20'(amp_total >>> 8);
+  assign time_round = 20'(time_total >>> 8);
 
   always_comb begin
     if (amp_round[19:17] == 3'b000 || amp_round[19:17] == 3'b111) begin

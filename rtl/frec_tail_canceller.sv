@@ -13,15 +13,16 @@ module frec_tail_canceller (
 
   input  logic                r1_valid,
   input  logic                r1_start,
+  input  logic [3:0]          r1_select,
   input  logic [3:0]          r1_cell,
   input  logic signed [12:0]  r1_x,
   input  logic [11:0]         r1_tail_q,
   input  logic [11:0]         r1_tail_p,
 
   output logic                r3_valid,
+  output logic                r3_start,
   output logic [1:0]          r3_index,
   output logic                r4_valid,
-  output logic                r4_start,
   output logic [3:0]          r4_cell,
   output logic signed [15:0]  r4_yi
 );
@@ -30,30 +31,103 @@ module frec_tail_canceller (
   logic signed [27:0] y1_state [4];
   logic signed [12:0] x1_read;
   logic signed [27:0] y1_read;
-  logic signed [24:0] zero_product;
-  logic signed [25:0] pole_product_high;
-  logic [25:0]        pole_product_low;
+  // the zero product needs only its low 29 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [81:0]        zero_pair;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [81:0]        pole_pair;
 
   logic               r2_valid;
   logic               r2_start;
   logic [3:0]         r2_cell;
   logic signed [12:0] r2_x;
-  logic signed [24:0] r2_zero_product;
-  logic signed [25:0] r2_pole_product_high;
-  logic [25:0]        r2_pole_product_low;
-  logic               r3_start;
+  logic [28:0]        r2_zero_sum;
+  logic [28:0]        r2_zero_carry;
+  logic [40:0]        r2_pole_sum;
+  logic [40:0]        r2_pole_carry;
+
+  logic [1:0]         low_carry;
+  logic [28:0]        y_row [6];
+  logic [57:0]        y_reduced;
   logic [3:0]         r3_cell;
   logic signed [12:0] r3_x;
-  logic signed [25:0] r3_zero_term;
-  logic signed [27:0] r3_pole_term;
+  logic [28:0]        r3_y_sum;
+  logic [28:0]        r3_y_carry;
+
   logic signed [28:0] y_sum;
   logic signed [27:0] y_next;
-  logic signed [17:0] yi_round;
+  logic signed [28:0] yi_total;
+  logic signed [16:0] yi_round;
   logic signed [15:0] yi;
 
   logic               stage2_clk;
   logic               stage3_clk;
   logic               stage4_clk;
+
+  // Product of an unsigned 12-bit coefficient and a sign-extended multiplicand, modulo 2^41, in
+  // carry-save form. The coefficient is radix-4 Booth recoded into seven rows, and the rows and
+  // their negation bits are reduced by 3:2 compressors.
+  function automatic logic [81:0] coefficient_product(input logic [11:0] coefficient, input logic [40:0] multiplicand);
+    logic [13:0] digits;
+    logic [40:0] term [20];
+    logic [40:0] negation;
+    logic [40:0] multiple;
+    logic        high;
+    logic        middle;
+    logic        low;
+    logic        negative;
+
+    digits = {2'b00, coefficient};
+    negation = '0;
+    for (int j = 0; j < 7; j++) begin
+      high = digits[2 * j + 1];
+      middle = digits[2 * j];
+      low = (j == 0) ? 1'b0 : digits[2 * j - 1];
+      negative = high && !(middle && low);
+      if (middle != low) begin
+        multiple = multiplicand;
+      end else if (high != middle) begin
+        multiple = multiplicand << 1;
+      end else begin
+        multiple = '0;
+      end
+      term[j] = (multiple ^ {41{negative}}) << (2 * j);
+      negation[2 * j] = negative;
+    end
+    term[7] = negation;
+
+    for (int k = 0; k < 6; k++) begin
+      term[8 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[9 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    coefficient_product = {term[19], term[18]};
+  endfunction
+
+  // 3:2 reduction of six 29-bit rows to two
+  function automatic logic [57:0] reduce_six(
+    input logic [28:0] row0,
+    input logic [28:0] row1,
+    input logic [28:0] row2,
+    input logic [28:0] row3,
+    input logic [28:0] row4,
+    input logic [28:0] row5
+  );
+    logic [28:0] term [14];
+
+    term[0] = row0;
+    term[1] = row1;
+    term[2] = row2;
+    term[3] = row3;
+    term[4] = row4;
+    term[5] = row5;
+    for (int k = 0; k < 4; k++) begin
+      term[6 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
+      term[7 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
+    end
+
+    reduce_six = {term[13], term[12]};
+  endfunction
 
   // coefficient banks and cell state
   for (genvar i = 0; i < 4; i++) begin : gen_cell
@@ -131,21 +205,20 @@ module frec_tail_canceller (
     end
   end
 
-  // stage 2: state read, partial products
+  // stage 2: state read, products in carry-save form
   always_comb begin
-    if (r1_start) begin
-      x1_read = '0;
-      y1_read = '0;
-    end else begin
-      x1_read = x1_state[r1_cell[1:0]];
-      y1_read = y1_state[r1_cell[1:0]];
+    x1_read = '0;
+    y1_read = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (r1_select[i]) begin
+        x1_read = x1_read | x1_state[i];
+        y1_read = y1_read | y1_state[i];
+      end
     end
   end
 
-  // tail_p * y1 is split at bit 14 of y1, and the halves are added in stage 3
-  assign zero_product = 25'($signed({1'b0, r1_tail_q})) * 25'(x1_read);
-  assign pole_product_high = 26'($signed({1'b0, r1_tail_p})) * 26'($signed(y1_read[27:14]));
-  assign pole_product_low = 26'(r1_tail_p) * 26'(y1_read[13:0]);
+  assign zero_pair = coefficient_product(r1_tail_q, 41'(x1_read));
+  assign pole_pair = coefficient_product(r1_tail_p, 41'(y1_read));
 
   frec_clock_gate u_stage2_gate (
     .clk         (clk),
@@ -166,17 +239,24 @@ module frec_tail_canceller (
     r2_start <= r1_start;
     r2_cell <= r1_cell;
     r2_x <= r1_x;
-    r2_zero_product <= zero_product;
-    r2_pole_product_high <= pole_product_high;
-    r2_pole_product_low <= pole_product_low;
+    r2_zero_sum <= zero_pair[28:0];
+    r2_zero_carry <= zero_pair[69:41];
+    r2_pole_sum <= pole_pair[40:0];
+    r2_pole_carry <= pole_pair[81:41];
   end
 
-  // stage 3: products complete
-  logic signed [25:0] zero_term;
-  logic signed [27:0] pole_term;
+  // stage 3: 4096 x - tail_q x1 + rnd(tail_p y1, 12) in carry-save form
+  // The pole product's low twelve bits only give the rounding carry, 0 to 2, into the upper bits.
+  assign low_carry = 2'((14'(r2_pole_sum[11:0]) + 14'(r2_pole_carry[11:0]) + 14'd2048) >> 12);
 
-  assign zero_term = (26'(r2_x) <<< 12) - 26'(r2_zero_product);
-  assign pole_term = 28'(((40'(r2_pole_product_high) <<< 14) + 40'($signed({1'b0, r2_pole_product_low})) + 40'sd2048) >>> 12);
+  // the negated zero product is the inverted pair plus 2, carried in the free low bits of 4096 x
+  assign y_row[0] = {{4{r2_x[12]}}, r2_x, 12'd2};
+  assign y_row[1] = ~r2_zero_sum;
+  assign y_row[2] = ~r2_zero_carry;
+  assign y_row[3] = r2_pole_sum[40:12];
+  assign y_row[4] = r2_pole_carry[40:12];
+  assign y_row[5] = 29'(low_carry);
+  assign y_reduced = reduce_six(y_row[0], y_row[1], y_row[2], y_row[3], y_row[4], y_row[5]);
 
   frec_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -197,14 +277,15 @@ module frec_tail_canceller (
     r3_start <= r2_start;
     r3_cell <= r2_cell;
     r3_x <= r2_x;
-    r3_zero_term <= zero_term;
-    r3_pole_term <= pole_term;
+    r3_y_sum <= y_reduced[28:0];
+    r3_y_carry <= y_reduced[57:29];
   end
 
   assign r3_index = r3_cell[1:0];
 
   // stage 4: sum, round, saturate
-  assign y_sum = 29'(r3_zero_term) + 29'(r3_pole_term);
+  // The sum is exact in 29 bits, and the carry-save pair is correct modulo 2^29.
+  assign y_sum = r3_y_sum + r3_y_carry;
 
   always_comb begin
     if (y_sum[28:27] == 2'b01) begin
@@ -217,12 +298,13 @@ module frec_tail_canceller (
   end
 
   // yi is rounded from the unsaturated sum, which gives the same value as rounding y_next
-  assign yi_round = 18'((30'(y_sum) + 30'sd2048) >>> 12);
+  assign yi_total = r3_y_sum + r3_y_carry + 29'd2048;
+  assign yi_round = 17'(yi_total >>> 12);
 
   always_comb begin
-    if (yi_round[17:15] == 3'b000 || yi_round[17:15] == 3'b111) begin
+    if (yi_round[16:15] == 2'b00 || yi_round[16:15] == 2'b11) begin
       yi = yi_round[15:0];
-    end else if (yi_round[17]) begin
+    end else if (yi_round[16]) begin
       yi = {1'b1, 15'b0};
     end else begin
       yi = {1'b0, {15{1'b1}}};
@@ -245,7 +327,6 @@ module frec_tail_canceller (
   end
 
   always_ff @(posedge stage4_clk) begin
-    r4_start <= r3_start;
     r4_cell <= r3_cell;
     r4_yi <= yi;
   end

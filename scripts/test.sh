@@ -1,15 +1,17 @@
 #!/bin/sh
 passed=0
 failed=0
+mkdir -p build/ci
 
 run() {
   name=$1
   shift
-  if "$@"; then
+  if "$@" > build/ci/$name.log 2>&1; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
-    echo "FAIL $name"
+    echo "FAIL $name (build/ci/$name.log)"
+    tail -n 15 build/ci/$name.log
     failed=$((failed + 1))
   fi
 }
@@ -22,6 +24,12 @@ for kit in asap7 sg13g2; do
   done
   run xcheck-$kit sh scripts/xcheck.sh $kit
 done
+
+# testbench on both levels, then at LANES = 1 and 3
+for kit in asap7 sg13g2; do
+  run bench-$kit signoff run signoff/frec_$kit.toml --only lock,design,bench --out build/ci/bench_$kit
+done
+run lanes sh tests/run_lanes.sh
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0

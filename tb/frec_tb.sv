@@ -38,12 +38,8 @@ module frec_tb #(parameter int LANES = 2);
   logic [17:0] east_out_amp;
   logic east_out_valid;
 
-  // the default size has no parameter override, so that a synthesized netlist binds too
-  if (LANES == 2) begin : g_default
-    frec dut (.*);
-  end else begin : g_sized
-    frec #(.LANES(LANES)) dut (.*);
-  end
+  // no parameter override, so LANES must equal the design's default; other sizes are built from a copy of the RTL
+  frec dut (.*);
 
   // run control
   string test_name = "workload";
@@ -54,19 +50,6 @@ module frec_tb #(parameter int LANES = 2);
   longint edge_limit = 400000;
   int failures = 0;
   bit finished = 0;
-  int unsigned random_state = 32'h2545_f491;
-
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random32() % unsigned'(high - low + 1));
-  endfunction
-
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL %s: %s (clk edge %0d, cfg_clk edge %0d, %0t)", test_name, message, core_edges, cfg_edges,
@@ -165,7 +148,6 @@ module frec_tb #(parameter int LANES = 2);
   cycle_t history[$];
   bit stream_on = 0;
   gap_style_t gap_style = GAPS_NONE;
-  code_style_t code_style = CODES_PULSES;
   neighbour_mode_t neighbour_mode = NEIGHBOURS_TIED;
   int stream_phase = 0;
   int stream_frames_left = 0;
@@ -180,81 +162,148 @@ module frec_tb #(parameter int LANES = 2);
   longint reset_inject_until = -1;
   int reset_length = 6;
 
-  // signal generator
-  int level        [3][MAX_CELLS];
-  int pulse_left   [3][MAX_CELLS];
-  int pulse_height [3][MAX_CELLS];
-  int cell_code    [MAX_CELLS];
-  int pulse_shape  [6] = '{45, 100, 60, -30, -20, -10};
-
   // workload figures
   bit measuring = 0;
   longint burst_start [$];
   int burst_length [$];
-  longint result_edges [MAX_LANES][$];
+  bit tracking = 0;
+  longint sample_edges [$];
+  int sample_lanes [$];
+  longint result_edges [$];
+  int result_lanes [$];
+  int latency_low = 1000;
+  int latency_high = 0;
 
-  function automatic int cell_of(int lane, int phase);
-    return (lane % 2 == 0) ? 4 * lane + 3 - phase : 4 * lane + phase;
+  // random numbers and sample codes, kept in a class so that Verilator compiles them once
+  class stimulus_source;
+    int lanes;
+    int unsigned state;
+    code_style_t code_style;
+    int level        [3][MAX_CELLS];
+    int pulse_left   [3][MAX_CELLS];
+    int pulse_height [3][MAX_CELLS];
+    int cell_code    [MAX_CELLS];
+    int pulse_shape  [6];
+
+    function new(int lanes_value);
+      lanes = lanes_value;
+      state = 32'h2545_f491;
+      code_style = CODES_PULSES;
+      pulse_shape = '{45, 100, 60, -30, -20, -10};
+      for (int i = 0; i < 3; i++)
+        for (int c = 0; c < MAX_CELLS; c++) begin
+          level[i][c] = 300;
+          pulse_left[i][c] = 0;
+          pulse_height[i][c] = 0;
+        end
+      for (int c = 0; c < MAX_CELLS; c++) cell_code[c] = -1;
+    endfunction
+
+    function void reseed(int unsigned seed_value);
+      state ^= seed_value * 32'h9e37_79b9;
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % unsigned'(high - low + 1));
+    endfunction
+
+    function int cell_of(int lane, int phase);
+      return (lane % 2 == 0) ? 4 * lane + 3 - phase : 4 * lane + phase;
+    endfunction
+
+    function int clip_code(int value);
+      if (value < 0) return 0;
+      if (value > 4095) return 4095;
+      return value;
+    endfunction
+
+    function int sample_code(int position, int cell_index);
+      int code;
+      if (position == 0 && cell_code[cell_index] >= 0) return cell_code[cell_index];
+      case (code_style)
+        CODES_FULL: return range(0, 4095);
+        CODES_EXTREME: begin
+          case (next() % 6)
+            0, 1: return 0;
+            2, 3: return 4095;
+            4: return range(0, 4095);
+            default: return range(2040, 2056);
+          endcase
+        end
+        CODES_QUIET: return level[position][cell_index];
+        default: begin
+          code = level[position][cell_index] + range(-6, 6);
+          if (pulse_left[position][cell_index] == 0 && next() % 12 == 0) begin
+            pulse_left[position][cell_index] = 6;
+            pulse_height[position][cell_index] = (next() % 8 == 0) ? range(1500, 3500) : range(20, 900);
+            if (next() % 4 == 0) pulse_height[position][cell_index] = -pulse_height[position][cell_index] / 4;
+          end
+          if (pulse_left[position][cell_index] > 0) begin
+            code += pulse_height[position][cell_index] * pulse_shape[6 - pulse_left[position][cell_index]] / 100;
+            pulse_left[position][cell_index]--;
+          end
+          return clip_code(code);
+        end
+      endcase
+    endfunction
+
+    function cycle_t idle_cycle();
+      cycle_t c;
+      c.rst_n = 1;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        c.valid[l] = 0;
+        c.frame[l] = 0;
+        c.phase[l] = 0;
+        c.code[l] = 0;
+      end
+      return c;
+    endfunction
+
+    function cycle_t sample_cycle(int phase, bit frame);
+      cycle_t c;
+      c = idle_cycle();
+      for (int l = 0; l < lanes; l++) begin
+        c.valid[l] = 1;
+        c.frame[l] = frame;
+        c.phase[l] = phase;
+        c.code[l] = sample_code(0, cell_of(l, phase));
+      end
+      return c;
+    endfunction
+  endclass
+
+  stimulus_source source = new(LANES);
+
+  function automatic int unsigned random32();
+    return source.next();
   endfunction
 
-  function automatic int clip_code(int value);
-    if (value < 0) return 0;
-    if (value > 4095) return 4095;
-    return value;
+  function automatic int random_range(int low, int high);
+    return source.range(low, high);
+  endfunction
+
+  function automatic int cell_of(int lane, int phase);
+    return source.cell_of(lane, phase);
   endfunction
 
   function automatic int sample_code(int position, int cell_index);
-    int code;
-    if (position == 0 && cell_code[cell_index] >= 0) return cell_code[cell_index];
-    case (code_style)
-      CODES_FULL: return random_range(0, 4095);
-      CODES_EXTREME: begin
-        case (random32() % 6)
-          0, 1: return 0;
-          2, 3: return 4095;
-          4: return random_range(0, 4095);
-          default: return random_range(2040, 2056);
-        endcase
-      end
-      CODES_QUIET: return level[position][cell_index];
-      default: begin
-        code = level[position][cell_index] + random_range(-6, 6);
-        if (pulse_left[position][cell_index] == 0 && random32() % 12 == 0) begin
-          pulse_left[position][cell_index] = 6;
-          pulse_height[position][cell_index] = (random32() % 8 == 0) ? random_range(1500, 3500) : random_range(20, 900);
-          if (random32() % 4 == 0) pulse_height[position][cell_index] = -pulse_height[position][cell_index] / 4;
-        end
-        if (pulse_left[position][cell_index] > 0) begin
-          code += pulse_height[position][cell_index] * pulse_shape[6 - pulse_left[position][cell_index]] / 100;
-          pulse_left[position][cell_index]--;
-        end
-        return clip_code(code);
-      end
-    endcase
+    return source.sample_code(position, cell_index);
   endfunction
 
   function automatic cycle_t idle_cycle();
-    cycle_t c;
-    c.rst_n = 1;
-    for (int l = 0; l < MAX_LANES; l++) begin
-      c.valid[l] = 0;
-      c.frame[l] = 0;
-      c.phase[l] = 0;
-      c.code[l] = 0;
-    end
-    return c;
+    return source.idle_cycle();
   endfunction
 
   function automatic cycle_t sample_cycle(int phase, bit frame);
-    cycle_t c;
-    c = idle_cycle();
-    for (int l = 0; l < LANES; l++) begin
-      c.valid[l] = 1;
-      c.frame[l] = frame;
-      c.phase[l] = phase;
-      c.code[l] = sample_code(0, cell_of(l, phase));
-    end
-    return c;
+    return source.sample_cycle(phase, frame);
   endfunction
 
   function automatic void plan_frames(int frames);
@@ -501,11 +550,40 @@ module frec_tb #(parameter int LANES = 2);
     end
   end
 
+  // latency pairs each result with the oldest sample of its lane, which holds while no sample is dropped
+  function automatic void track_latency();
+    int found;
+    int latency;
+    for (int l = 0; l < LANES; l++) begin
+      if (!res_valid[l]) continue;
+      if (measuring) begin
+        result_edges.push_back(core_edges);
+        result_lanes.push_back(l);
+      end
+      found = -1;
+      foreach (sample_edges[i]) if (found < 0 && sample_lanes[i] == l) found = i;
+      if (found < 0) begin
+        fail($sformatf("result on lane %0d without a sample", l));
+        continue;
+      end
+      latency = int'(core_edges - sample_edges[found]);
+      sample_edges.delete(found);
+      sample_lanes.delete(found);
+      if (latency < latency_low) latency_low = latency;
+      if (latency > latency_high) latency_high = latency;
+    end
+  endfunction
+
   always @(negedge clk) begin
     if (core_edges >= 3) compare_outputs();
-    if (measuring)
-      for (int l = 0; l < LANES; l++) if (res_valid[l]) result_edges[l].push_back(core_edges);
+    if (tracking) track_latency();
     drive_core();
+    if (tracking)
+      for (int l = 0; l < LANES; l++)
+        if (smp_valid[l]) begin
+          sample_edges.push_back(core_edges + 1);
+          sample_lanes.push_back(l);
+        end
     if (failures > 0) finish_run();
   end
 
@@ -615,15 +693,46 @@ module frec_tb #(parameter int LANES = 2);
     bit reset_edge;
     cfg_edges++;
     reset_edge = !port_sync[3];
-    if (!cfg_rst_n) port_sync = '0;
+    if (!cfg_rst_n) port_sync = {port_sync[2], 3'b000};
     else port_sync = {port_sync[2:0], 1'b1};
     if (cfg_edges >= 4) monitor_port(reset_edge);
     port_reset_edge_prev = reset_edge;
     if (failures > 0) finish_run();
   end
 
-  // requester, called just after a falling cfg_clk edge
+  // one requester process serves every access, because Verilator copies a timed task into each caller
+  bit request_write = 0;
+  int request_addr = 0;
+  int request_data = 0;
+  bit request_loose = 0;
+  int request_value = 0;
+  longint requests_posted = 0;
+  longint requests_served = 0;
+  realtime cfg_fall_time = -1.0;
+
+  always @(negedge cfg_clk) cfg_fall_time = $realtime;
+
   task automatic reg_access(input bit write, input int addr, input int data, input bit loose, output int value);
+    request_write = write;
+    request_addr = addr;
+    request_data = data;
+    request_loose = loose;
+    requests_posted++;
+    wait (requests_served == requests_posted);
+    value = request_value;
+  endtask
+
+  initial begin : requester
+    forever begin
+      wait (requests_posted > requests_served);
+      if ($realtime != cfg_fall_time) @(negedge cfg_clk);
+      serve_access(request_write, request_addr, request_data, request_loose, request_value);
+      requests_served++;
+    end
+  end
+
+  // handshake, started just after a falling cfg_clk edge
+  task automatic serve_access(input bit write, input int addr, input int data, input bit loose, output int value);
     reg_write = write;
     reg_addr = 7'(addr);
     reg_wdata = 16'(data);
@@ -754,7 +863,7 @@ module frec_tb #(parameter int LANES = 2);
         if (!full && (word == 0 || word >= 5)) continue;
         value = random_cell_word(c, word);
         write_reg(cell_word(c, word), value);
-        if (word == 0) level[0][c] = value + random_range(-3, 3);
+        if (word == 0) source.level[0][c] = value + random_range(-3, 3);
       end
     end
   endtask
@@ -764,7 +873,7 @@ module frec_tb #(parameter int LANES = 2);
       for (int k = 0; k < 6; k++) peer.poke(weight_word(s, k), random_weight() & 16'h03ff);
     for (int c = 0; c < CELLS; c++) begin
       for (int word = 0; word < 8; word++) peer.poke(cell_word(c, word), random_cell_word(c, word));
-      level[position][c] = peer.read_word(cell_word(c, 0)) + random_range(-3, 3);
+      source.level[position][c] = peer.read_word(cell_word(c, 0)) + random_range(-3, 3);
     end
   endfunction
 
@@ -778,15 +887,13 @@ module frec_tb #(parameter int LANES = 2);
     int throughput_count;
     real throughput;
     real worst;
-    int latency;
-    int worst_latency;
-    int best_latency;
-    int first;
+    longint first;
     longint start_ns;
 
     neighbour_mode = NEIGHBOURS_LIVE;
     gap_style = GAPS_ROW;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
+    tracking = 1;
     stream_on = 1;
     cfg_sync();
     configure_random(1);
@@ -795,40 +902,34 @@ module frec_tb #(parameter int LANES = 2);
     while (stream_phase != 0 || stream_frames_left != 0 || stream_idle_left == 0) @(negedge clk);
     start_ns = longint'($realtime / 1ns);
     measuring = 1;
-    for (int l = 0; l < LANES; l++) result_edges[l].delete();
+    result_edges.delete();
+    result_lanes.delete();
     while (burst_start.size() < 3) @(negedge clk);
     while (stream_frames_left != 0) @(negedge clk);
     core_cycles(LATENCY + 2);
     measuring = 0;
     drain();
+    tracking = 0;
 
+    if (copies[0].tally.dropped != 0) fail($sformatf("%0d samples dropped in the workload", copies[0].tally.dropped));
+    if (latency_low != latency_high) fail($sformatf("latency varies from %0d to %0d", latency_low, latency_high));
+    if (latency_high != LATENCY) fail($sformatf("latency %0d cycles, specified %0d", latency_high, LATENCY));
+
+    // a burst's results leave in the window that starts one latency after its first sample
     worst = 2.0;
-    worst_latency = 0;
-    best_latency = 1000;
     for (int b = 0; b < 3; b++) begin
+      first = burst_start[b] + latency_high;
       for (int l = 0; l < LANES; l++) begin
-        first = -1;
-        foreach (result_edges[l][i]) if (first < 0 && result_edges[l][i] >= burst_start[b]) first = i;
-        if (first < 0) begin
-          fail($sformatf("no result of lane %0d for the burst starting at clk edge %0d", l, burst_start[b]));
-          continue;
-        end
-        latency = int'(result_edges[l][first] - burst_start[b]);
-        if (latency > worst_latency) worst_latency = latency;
-        if (latency < best_latency) best_latency = latency;
         throughput_count = 0;
-        foreach (result_edges[l][i])
-          if (result_edges[l][i] >= result_edges[l][first]
-              && result_edges[l][i] < result_edges[l][first] + burst_length[b])
+        foreach (result_edges[i])
+          if (result_lanes[i] == l && result_edges[i] >= first && result_edges[i] < first + burst_length[b])
             throughput_count++;
         throughput = real'(throughput_count) / real'(burst_length[b]);
         if (throughput < worst) worst = throughput;
       end
     end
-    if (worst_latency != best_latency) fail($sformatf("latency varies from %0d to %0d", best_latency, worst_latency));
-    if (worst_latency != LATENCY) fail($sformatf("latency %0d cycles, specified %0d", worst_latency, LATENCY));
     $display("FIGURE lane_throughput %0.3f", worst);
-    $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE latency_cycles %0d", latency_high);
     $display("FIGURE workload_start_ns %0d", start_ns);
     $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
   endtask
@@ -838,7 +939,7 @@ module frec_tb #(parameter int LANES = 2);
     int base;
     int length;
     neighbour_mode = NEIGHBOURS_LIVE;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     gap_style = GAPS_ROW;
     stream_on = 1;
     cfg_sync();
@@ -892,7 +993,7 @@ module frec_tb #(parameter int LANES = 2);
     int value;
     int pedestal;
     neighbour_mode = NEIGHBOURS_LIVE;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     gap_style = GAPS_ROW;
     stream_on = 1;
     cfg_sync();
@@ -958,7 +1059,7 @@ module frec_tb #(parameter int LANES = 2);
     int value;
     int data;
     int addr;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     gap_style = GAPS_ROW;
     stream_on = 1;
     ratio = int'(20.0 / period_ns);
@@ -995,7 +1096,7 @@ module frec_tb #(parameter int LANES = 2);
     int word;
     int value;
     neighbour_mode = NEIGHBOURS_LIVE;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     gap_style = GAPS_ROW;
     stream_on = 1;
     cfg_sync();
@@ -1039,7 +1140,7 @@ module frec_tb #(parameter int LANES = 2);
     cycle_t c;
     int value;
     int errors;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     cfg_sync();
     configure_random(0);
     plan_frames(6);
@@ -1136,7 +1237,7 @@ module frec_tb #(parameter int LANES = 2);
     cycle_t c;
     int value;
     int lane;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     gap_style = GAPS_NONE;
     stream_on = 1;
     cfg_sync();
@@ -1213,7 +1314,7 @@ module frec_tb #(parameter int LANES = 2);
     // tied to zero
     neighbour_mode = NEIGHBOURS_TIED;
     gap_style = GAPS_NONE;
-    code_style = CODES_PULSES;
+    source.code_style = CODES_PULSES;
     stream_on = 1;
     core_cycles(200);
     if (!source_missing(SOURCE_WEST_EXCHANGE) || !source_missing(SOURCE_EAST_EXCHANGE))
@@ -1259,14 +1360,14 @@ module frec_tb #(parameter int LANES = 2);
   // threshold of every cell (none if negative), then a steady code on every cell
   task automatic baseline_step(input int code, input int thresh);
     if (thresh >= 0) for (int c = 0; c < CELLS; c++) write_reg(cell_word(c, 4), thresh);
-    for (int c = 0; c < CELLS; c++) cell_code[c] = code;
+    for (int c = 0; c < CELLS; c++) source.cell_code[c] = code;
     core_cycles(200);
   endtask
 
   task automatic run_saturation();
     neighbour_mode = NEIGHBOURS_RANDOM;
     gap_style = GAPS_NONE;
-    code_style = CODES_FULL;
+    source.code_style = CODES_FULL;
     stream_on = 1;
     cfg_sync();
 
@@ -1285,7 +1386,7 @@ module frec_tb #(parameter int LANES = 2);
     core_cycles(300);
 
     // rails: even cells integrate up and odd cells down, with large weights and couplings
-    code_style = CODES_EXTREME;
+    source.code_style = CODES_EXTREME;
     for (int k = 0; k < 6; k++) write_reg(weight_word(1, k), (k < 3) ? 511 : 16'h0200);
     for (int c = 0; c < CELLS; c++) begin
       write_reg(cell_word(c, 4), 0);
@@ -1309,7 +1410,7 @@ module frec_tb #(parameter int LANES = 2);
     baseline_step(4095, 4095);
     baseline_step(0, -1);
     baseline_step(4095, 0);
-    for (int c = 0; c < CELLS; c++) cell_code[c] = -1;
+    for (int c = 0; c < CELLS; c++) source.cell_code[c] = -1;
     drain();
 
     check_extremes(POINT_X, "x", -4095, 4095);
@@ -1369,6 +1470,7 @@ module frec_tb #(parameter int LANES = 2);
     int last [MAX_CELLS];
     int count [MAX_CELLS];
     int zero_at [MAX_CELLS];
+    int limit;
     int cell_index;
     int amp;
     int sign;
@@ -1379,9 +1481,9 @@ module frec_tb #(parameter int LANES = 2);
     for (int k = 0; k < CELLS; k++) begin
       write_reg(cell_word(k, 0), 1000);
       write_reg(cell_word(k, 2), 4000);
-      level[0][k] = 1000;
+      source.level[0][k] = 1000;
     end
-    code_style = CODES_QUIET;
+    source.code_style = CODES_QUIET;
     plan_frames(4);
 
     // a bipolar pulse whose area leaves about nineteen counts in the canceller
@@ -1425,11 +1527,14 @@ module frec_tb #(parameter int LANES = 2);
         last[cell_index] = amp;
       end
     end
+    // with a pole of 4000/4096, a tail of peak counts falls below half a count within ln(2 peak + 1) / ln(4096/4000) samples
     for (int k = 0; k < CELLS; k++) begin
-      if (peak[k] == 0) fail($sformatf("cell %0d shows no tail after the pulse", k));
-      if (zero_at[k] < 0 || zero_at[k] > 160)
+      limit = int'($ceil($ln(2.0 * (peak[k] < 0 ? -peak[k] : peak[k]) + 1.0) / $ln(4096.0 / 4000.0))) + 2;
+      if (peak[k] == 0 || (peak[k] < 0 ? -peak[k] : peak[k]) < 10)
+        fail($sformatf("cell %0d shows a tail of only %0d counts after the pulse", k, peak[k]));
+      if (zero_at[k] < 0 || zero_at[k] > limit)
         fail($sformatf("cell %0d tail from %0d counts still %0d after %0d samples", k, peak[k], last[k], count[k]));
-      else $display("cell %0d tail from %0d counts reached 0 after %0d samples", k, peak[k], zero_at[k]);
+      else $display("cell %0d tail from %0d counts reached 0 after %0d samples, limit %0d", k, peak[k], zero_at[k], limit);
     end
   endtask
 
@@ -1438,15 +1543,7 @@ module frec_tb #(parameter int LANES = 2);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    random_state ^= seed * 32'h9e37_79b9;
-    if (random_state == 0) random_state = 1;
-    for (int i = 0; i < 3; i++)
-      for (int c = 0; c < MAX_CELLS; c++) begin
-        level[i][c] = 300;
-        pulse_left[i][c] = 0;
-        pulse_height[i][c] = 0;
-      end
-    for (int c = 0; c < MAX_CELLS; c++) cell_code[c] = -1;
+    source.reseed(seed);
     reference = new(LANES);
     copies.push_back(reference);
     west_peer = new(LANES);

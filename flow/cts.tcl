@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# timing before the tree
+set scan_en_free 1
+read_sdc constraints/$kit/func.sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# clock tree
+# The tree starts at the clk pin in the southwest corner and runs through the clock gates.
+# The cluster size and buffer distance keep every clock net within the kit's fanout limit.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -balance_levels -repair_clock_nets
+detailed_placement
+
+# timing with the built tree
+# The port budgets follow the mean clock arrival, which only exists once the tree is built,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/$kit/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# figures
+report_clock_latency -clocks clk
+report_clock_skew -setup -clocks clk
+report_clock_skew -hold -clocks clk
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+write_db $build/cts.odb

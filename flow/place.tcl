@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# timing
+# Setup is repaired in the functional view that sign-off times, with scan_en held at 0. Left
+# free, it would time the shift enable from clk into the cfg_clk flops, a path that exists only
+# in the shift mode at 20 ns. Hold of the shift paths is repaired once the clock tree is built.
+set scan_en_free 0
+read_sdc constraints/$kit/func.sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# design rules
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# figures
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_design_area
+write_db $build/placed.odb
