@@ -57,9 +57,9 @@ S4. No requirement was eased. Bench runs are named by their ``+test`` argument.
                    to it.                               to the chip.
    S1    high      The tail canceller rounded its       ``y1`` keeps twelve fraction bits   ``tail_decay``: after a pulse with
                    fed-back output to whole counts.     and the recursion rounds at that    ``tail_p`` = 4000, the output falls
-                   With ``p`` = 4000 and ``y`` = 21     precision. The output is rounded    to zero within 150 samples
-                   the output stuck at 21 and the       to whole counts only on the way
-                   baseline learned a false offset.     to the baseline stage.
+                   With ``p`` = 4000 and ``y`` = 21     precision. The output is rounded    to zero within the samples that the
+                   the output stuck at 21 and the       to whole counts only on the way     exact decay needs to fall below
+                   baseline learned a false offset.     to the baseline stage.              half a count, plus two
    S2    medium    The reset synchronizer asserted      Two plain flops follow the          structure of ``frec_reset_sync``;
                    asynchronously into synchronous      asynchronously asserted stage in    sign-off ``crossings`` (reset
                    resets and gate enables, so flops    each domain, and every reset and    scheme); ``core_reset`` and

@@ -27,7 +27,7 @@ done
 
 # testbench on both levels, then at LANES = 1 and 3
 for kit in asap7 sg13g2; do
-  run bench-$kit signoff run signoff/frec_$kit.toml --only lock,design,bench --out build/ci/bench_$kit
+  run bench-$kit signoff run signoff/frec_$kit.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_$kit
 done
 run lanes sh tests/run_lanes.sh
 
