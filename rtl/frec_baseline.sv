@@ -59,8 +59,8 @@ module frec_baseline (
   logic               stage5_clk;
   logic               stage6_clk;
 
-  // 256 base + gain r + 128 in carry-save form, modulo 2^33. The gain is radix-4 Booth recoded
-  // into five rows, which are reduced by 3:2 compressors with the scaled estimate.
+  // 256 base + gain r + 128 modulo 2^33 as a carry-save pair, from radix-4 Booth rows and the
+  // scaled estimate reduced by 3:2 compressors
   function automatic logic [65:0] update_sum(input logic [7:0] gain, input logic [20:0] difference, input logic [23:0] estimate);
     logic [9:0]  digits;
     logic [32:0] term [17];
@@ -244,8 +244,7 @@ module frec_baseline (
   end
 
   // stage 6: update in carry-save form
-  // Every sample writes its estimate. A zero gain leaves it unchanged, and a start sample
-  // writes the zero that it read or the update from zero.
+  // every sample writes its estimate, unchanged through a zero gain when it does not update
   assign gain_used = r5_update ? r5_gain : 8'd0;
   assign base_pair = update_sum(gain_used, r5_residual, r5_base);
   assign low_carry = 1'((9'(base_pair[7:0]) + 9'(base_pair[40:33])) >> 8);

@@ -101,9 +101,8 @@ module frec_crosstalk #(
   logic               sum_clk;
   logic               output_clk;
 
-  // Product of a signed 10-bit coupling and a signed amplitude, modulo 2^30, in carry-save form.
-  // The coupling is radix-4 Booth recoded into five rows, and the rows and their negation bits
-  // are reduced by 3:2 compressors.
+  // coupling times amplitude modulo 2^30 as a carry-save pair, from radix-4 Booth rows reduced
+  // by 3:2 compressors
   function automatic logic [59:0] coupling_product(input logic [9:0] coupling, input logic [17:0] amplitude);
     logic [29:0] term [14];
     logic [29:0] negation;
@@ -342,8 +341,8 @@ module frec_crosstalk #(
   assign slot_time[LAST] = neighbour_time;
 
   // correction sum, round, saturate
-  // Both products are subtracted as inverted pairs plus 4, and the 4 and the rounding constant
-  // 512 sit in the free low bits of 1024 A.
+  // each product is subtracted as its inverted pair plus 2, and those 4 and the rounding 512 sit
+  // in the free low bits of 1024 A
   assign correction_row[0] = {{2{neighbour_amp[17]}}, neighbour_amp, 10'd516};
   assign correction_row[1] = ~neighbour_west_sum;
   assign correction_row[2] = ~neighbour_west_carry;

@@ -61,9 +61,8 @@ module frec_optimal_filter (
   logic               stage6_clk;
   logic               stage7_clk;
 
-  // Three-term weighted sum plus the rounding constant, left in carry-save form. Each weight is
-  // radix-4 Booth recoded into five rows, the rows and their negation bits are reduced by 3:2
-  // compressors, and the carry-propagate add is left to stage 7.
+  // three-term weighted sum plus the rounding constant as a carry-save pair, from radix-4 Booth
+  // rows reduced by 3:2 compressors, so that stage 7 holds the only carry-propagate add
   function automatic logic [55:0] weighted_sum(
     input logic [9:0]  weight0,
     input logic [9:0]  weight1,
@@ -89,7 +88,7 @@ module frec_optimal_filter (
     tap[1] = {{12{tap1[15]}}, tap1};
     tap[2] = {{12{tap2[15]}}, tap2};
 
-    // Booth rows
+    // booth rows
     for (int p = 0; p < 3; p++) begin
       negation = '0;
       for (int j = 0; j < 5; j++) begin

@@ -64,9 +64,8 @@ module frec_tail_canceller (
   logic               stage3_clk;
   logic               stage4_clk;
 
-  // Product of an unsigned 12-bit coefficient and a sign-extended multiplicand, modulo 2^41, in
-  // carry-save form. The coefficient is radix-4 Booth recoded into seven rows, and the rows and
-  // their negation bits are reduced by 3:2 compressors.
+  // coefficient times multiplicand modulo 2^41 as a carry-save pair, from radix-4 Booth rows
+  // reduced by 3:2 compressors
   function automatic logic [81:0] coefficient_product(input logic [11:0] coefficient, input logic [40:0] multiplicand);
     logic [13:0] digits;
     logic [40:0] term [20];
@@ -246,7 +245,7 @@ module frec_tail_canceller (
   end
 
   // stage 3: 4096 x - tail_q x1 + rnd(tail_p y1, 12) in carry-save form
-  // The pole product's low twelve bits only give the rounding carry, 0 to 2, into the upper bits.
+  // the low twelve bits of the pole pair only give the rounding carry, 0 to 2
   assign low_carry = 2'((14'(r2_pole_sum[11:0]) + 14'(r2_pole_carry[11:0]) + 14'd2048) >> 12);
 
   // the negated zero product is the inverted pair plus 2, carried in the free low bits of 4096 x
@@ -284,7 +283,7 @@ module frec_tail_canceller (
   assign r3_index = r3_cell[1:0];
 
   // stage 4: sum, round, saturate
-  // The sum is exact in 29 bits, and the carry-save pair is correct modulo 2^29.
+  // the sum fits 29 bits, so the pair taken modulo 2^29 is exact
   assign y_sum = r3_y_sum + r3_y_carry;
 
   always_comb begin
