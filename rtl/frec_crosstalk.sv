@@ -18,10 +18,12 @@ module frec_crosstalk #(
   input  logic signed [17:0]  r7_time,
 
   input  logic signed [17:0]  west_slot_amp,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          west_slot_cell,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                west_slot_valid,
   input  logic signed [17:0]  east_slot_amp,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          east_slot_cell,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                east_slot_valid,
