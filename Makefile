@@ -21,4 +21,4 @@ lanes:
 	sh tests/run_lanes.sh
 
 # synthesis, floorplan, power grid, scan and placement stages
--include flow.mk
+include flow.mk

@@ -87,23 +87,28 @@ $(BUILD)/placed.odb: $(BUILD)/keys/place $(BUILD)/global.odb
 	$(FLOW_ENV) FLOW_INPUT=global.odb $(OPENROAD) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail $(BUILD)/logs/place.log; exit 1)
 
 # floorplan and scan targets
-# The moved-pin case must fail on the exchange pins, and it fails the target if it passes.
+# The check reads whatever database CHECK_DB names and builds nothing, so CI checks the database
+# that it has just placed. The moved-pin case must fail on the exchange pins.
 CHECK_DB ?= $(BUILD)/placed.odb
 CHECK = $(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/floorplan_check.tcl
 
-floorplan-check: $(CHECK_DB)
+floorplan-check:
 	$(CHECK) > $(BUILD)/logs/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/logs/floorplan_check.log; exit $$status
 
-floorplan-check-cases: $(CHECK_DB)
+floorplan-check-cases:
 	CHECK_CASE=tests/cases/floorplan_moved_pin.tcl $(CHECK) > $(BUILD)/logs/floorplan_moved_pin.log 2>&1; \
-	    test $$? -eq 1 && grep "^FAIL exchange" $(BUILD)/logs/floorplan_moved_pin.log
+	    test $$? -eq 1 && grep -q "^FAIL exchange" $(BUILD)/logs/floorplan_moved_pin.log && \
+	    echo "moved-pin case: exchange check failed as expected"
 
 # continuous integration
 # Synthesis through global placement, whose stage checks stop on unconstrained endpoints,
 # unmatched SDC names and unconnected supplies, then the floorplan check and the early sign-off.
 ci-flow: $(BUILD)/global.odb
-	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check floorplan-check-cases
-	signoff run signoff/frec_$(KIT).toml --early $(BUILD)/global.odb --out $(BUILD)/early
+	status=0; \
+	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check || status=1; \
+	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check-cases || status=1; \
+	signoff run signoff/frec_$(KIT).toml --early $(BUILD)/global.odb --out $(BUILD)/early || status=1; \
+	exit $$status
 
 # placement picture
 picture: $(BUILD)/placed.odb

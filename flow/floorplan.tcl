@@ -166,8 +166,9 @@ for {set column 0} {$column <= $lane_count} {incr column} {
 
 # seed placement
 # Each unit's cells start spread over its box, and global placement goes on from there without
-# its own initial placement, so the boxes guide the order. They are not fences, because repair
-# buffers would join no fence and be legalized into the channels, far from their nets.
+# its own initial placement, so the boxes guide the order. Only the lane fronts are fenced as
+# well, because without a fence the write bus pulls them north beside the spine, away from their
+# sample pins. Repair buffers join no fence, so larger units are left unfenced.
 proc seed {insts box} {
     lassign $box x0 y0 x1 y1
     set k 0
@@ -187,6 +188,21 @@ foreach group [dict keys $boxes] {
     puts [format "box %-16s %8.2f %8.2f %8.2f %8.2f  density %.3f" $group $x0 $y0 $x1 $y1 \
         [expr {[dict get $group_area $group] / (($x1 - $x0) * ($y1 - $y0))}]]
 }
+# lane fronts fenced at the south edge
+foreach group [dict keys $boxes] {
+    if {![string match *_front $group]} {
+        continue
+    }
+    lassign [dict get $boxes $group] x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $group]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set fence [odb::dbGroup_create $region $group]
+    foreach inst [dict get $group_insts $group] {
+        $fence addInst $inst
+    }
+}
+
 set others {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {

@@ -20,6 +20,40 @@ report_tns
 
 # setup
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# buffer strings
+# Setup repair can string dozens of single buffers along one path and then fail on it (42 in a
+# row on IHP). The strings are removed and their paths repaired again without buffering. The
+# list is never empty here, because remove_buffers without one strips every buffer.
+proc string_buffer {inst} {
+    return [string match *rebuffer* [$inst getName]]
+}
+set strings {}
+foreach inst [$block getInsts] {
+    if {![string_buffer $inst]} {
+        continue
+    }
+    set linked 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $inst && [string_buffer [$other getInst]]} {
+                    set linked 1
+                }
+            }
+        }
+    }
+    if {$linked} {
+        lappend strings [sta::find_instance [$inst getName]]
+    }
+}
+puts "buffer strings: [llength $strings] buffers"
+if {[llength $strings]} {
+    remove_buffers {*}$strings
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -31,4 +65,5 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
 report_design_area
+report_cell_usage
 write_db $build/placed.odb

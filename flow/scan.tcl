@@ -18,6 +18,7 @@ foreach inst $plain {
     set master [[ord::get_db] findMaster [dict get $scan_twin [[$inst getMaster] getName]]]
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -28,6 +29,9 @@ foreach inst $plain {
     set scan [odb::dbInst_create $block $master $name]
     $scan setLocation {*}$location
     $scan setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     foreach {pin net} $nets {
         [$scan findITerm $pin] connect $net
     }

@@ -239,8 +239,8 @@ if {[llength $register_centre] == 0} {
 result unit_order [expr {$lane > 0 && [llength $wrong] == 0}] "$lane lanes [join [lrange $wrong 0 5] {, }]"
 
 # scan chains
-# Each chain is followed from its scan_in buffer through the flops' scan data pins to the
-# buffer of its scan_out.
+# Each chain is followed from its scan_in port through the flops' scan data pins to its
+# scan_out port.
 set synchronizers {}
 set listing [open $build/modules.txt]
 foreach line [split [string trim [read $listing]] \n] {
@@ -264,52 +264,63 @@ set scan_masters_used [dict values $scan_twin]
 set on_chain [dict create]
 set lengths {}
 set wrong {}
+# Single-input cells (the port buffers and any repair buffers) are followed through, and each
+# net must lead to exactly one scan data pin or to the chain's own scan_out port.
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set inputs 0
+        set output ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                incr inputs
+            } elseif {[$pin isOutputSignal]} {
+                set output $pin
+            }
+        }
+        if {[[$inst getMaster] getName] in $::scan_masters_used} {
+            if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+                lappend found [list flop $inst]
+            }
+        } elseif {$inputs == 1 && $output ne "" && [$output getNet] ne "NULL"} {
+            foreach bterm [[$output getNet] getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend found [list port [$bterm getName]]
+                }
+            }
+            lappend found {*}[scan_loads [$output getNet]]
+        }
+    }
+    return $found
+}
+
 for {set chain 0} {$chain < 9} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set net [$port getNet]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    set ended 0
-    while {!$ended} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq $port_buffer} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        break
-                    }
-                }
-                foreach bterm [[$output getNet] getBTerms] {
-                    if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                        set ended 1
-                    }
-                }
-                if {!$ended && $length == 0} {
-                    set next [$output getNet]
-                }
-            } elseif {$master in $scan_masters_used && [[$iterm getMTerm] getName] eq $scan_data_pin} {
-                if {[dict exists $on_chain [$inst getName]]} {
-                    lappend wrong "[$inst getName] twice"
-                    set ended 1
-                    break
-                }
-                dict set on_chain [$inst getName] $chain
-                incr length
-                set next [[$inst findITerm $scan_output_pin] getNet]
-            }
-        }
-        if {$ended} {
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend wrong "chain $chain has [llength $loads] successors after $length flops"
             break
         }
-        if {$next eq "" || $next eq "NULL"} {
-            lappend wrong "chain $chain breaks after $length flops"
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} {
+                lappend wrong "chain $chain ends on $item"
+            }
             break
         }
-        set net $next
+        if {[dict exists $on_chain [$item getName]]} {
+            lappend wrong "[$item getName] twice"
+            break
+        }
+        dict set on_chain [$item getName] $chain
+        incr length
+        set net [[$item findITerm $scan_output_pin] getNet]
     }
     lappend lengths $length
 }
