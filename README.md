@@ -5,47 +5,72 @@ core clock cycle from four readout cells interleaved round-robin, subtracts the 
 pedestal, cancels the shaper's tail, removes a tracked baseline, forms amplitude and
 amplitude-times-time with a three-sample optimal filter, and subtracts the crosstalk of the
 neighbouring cells, including the edge cells of the abutted instances to the west and east.
-One SystemVerilog RTL (top `frec`, `LANES` = 2 by default) is hardened on ASAP7 at 1.06 GHz and
-on IHP SG13G2 at 175 MHz.
+One SystemVerilog RTL (top `frec`, `LANES` = 2) is hardened on ASAP7 at 1.06 GHz and on
+IHP SG13G2 at 175 MHz.
 
-The design is not signed off. No layout exists yet, so this page has no layout picture.
+<img src="runs/asap7_placement.png" width="160" alt="ASAP7 placement">
+
+ASAP7 placement of run 5: lane fronts (blue) along the south edge, then tail canceller
+(orange), baseline (green), optimal filter (red) and crosstalk (purple) to the north; register
+port (pink), register block (brown) and weight sets (cyan) in the spine between the lanes.
+
+The design is not signed off. Both kits are placed within the placement target. The clock
+tree, routing, GDS and the full sign-off run are not done yet.
+
+## Targets
+
+Figures of placement come from run 5 (`runs/runs.rst`), made from commit 510817a. Bench
+figures come from the `workload` run of the testbench at the same commit.
+
+| Target | Limit | ASAP7 | IHP |
+| --- | --- | --- | --- |
+| Core clock | 1.06 GHz (0.943 ns) / 175 MHz (5.714 ns) at the slow corner | placed WNS +89 ps, ideal clocks | placed WNS -0.09 ns, ideal clocks |
+| Placed timing within 5% of the period | -47 ps / -0.29 ns | met | met |
+| Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
+| Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
+| Placed cells | about 45,000 / 30,000 | 32,672 plus 1,274 taps | 37,912 |
+| Outline, height 1.6 times width | 60% / 58% utilization | 72.58 x 115.56 um at 60.1% | 768.00 x 1,232.28 um at 57.8% |
+| Clock insertion delay | 350 ps / 2.7 ns | not measured (no clock tree) | not measured |
+| Clock skew | 80 ps / 0.6 ns | not measured | not measured |
+| SLVT share | at most 32% of cells | 0% at placement | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | not measured | not measured |
+| Row check, exchange slack | within 5% of the period of flat timing | not built | not built |
+
+The cell counts lie below the planned sizes. `LANES` stays at 2: the first synthesis gave
+about 43,000 cells on both kits at `LANES` = 2, and pipelining the arithmetic into carry-save
+form later brought ASAP7 to about 32,700 placed cells. `LANES` = 3 would put IHP near 57,000.
+The design is neither padded nor cut to reach a size.
 
 ## Status
 
 | Item | State |
 | --- | --- |
-| Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) | written |
-| Integration notes (`doc/integration.rst`) | started: row rules, exchange budget, power feed; strap pitch not yet fixed |
-| RTL (`rtl/`) | written for both kits; elaborates at `LANES` = 1, 2 and 3; not yet simulated against the model |
-| Reference model (`model/frec_model.sv`) | written, not yet run against the RTL |
-| Testbench | not in yet |
-| Constraints (`constraints/`) | ASAP7 `func` drafted; ASAP7 `shift` and both IHP modes not written |
-| Flow (`flow/`) | ORFS synthesis settings drafted for both kits; no project stage has run on the RTL |
-| Sign-off | no check beyond `lock` has been run; every open item is listed in `signoff/pending` |
-
-## Targets
-
-| Target | Limit | Measured |
-| --- | --- | --- |
-| Core clock, ASAP7 | 1.06 GHz at SS | not measured |
-| Core clock, IHP | 175 MHz at slow | not measured |
-| Latency | at most 20 cycles | 13 by construction (specification), not measured |
-| Lane throughput | 1 result per cycle | not measured |
-| Clock insertion delay | 350 ps / 2.7 ns | not measured |
-| Clock skew | 80 ps / 0.6 ns | not measured |
-| SLVT share, ASAP7 | at most 32% | not measured |
-| Static IR drop | 2% / 3% per rail | not measured |
-| Cells | about 45,000 / 30,000 placed | not measured |
+| Specification, interface, review table, integration notes (`doc/`) | written; review rows R1 to R10 and S1 to S4 each name their run |
+| Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
+| RTL (`rtl/`) | complete for both kits; elaborates at `LANES` = 1, 2 and 3 |
+| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3 (`tests/run_lanes.sh`) |
+| Coverage and mutants | pass on the RTL (sign-off `coverage`, `mutants`) |
+| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits; not yet run on a final netlist |
+| Constraints (`constraints/`) | `func` and `shift` for both kits; the early sign-off passes |
+| Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
+| Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
+| Clock tree, routing, GDS, ECO | not done |
+| Full sign-off | not run; every open check is listed in `signoff/pending` |
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, and the ASAP7 and IHP SG13G2 kits
-(`$PDK_ROOT`).
+The project needs the installed `signoff` command, which is its sign-off, and Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
+KLayout, and the ASAP7 and IHP SG13G2 kits (`$PDK_ROOT`).
 
-## Tests
+## Use
 
-The test command is `make test`. It compares the locked limits (`signoff lock`), validates both
-sign-off configurations, and elaborates the RTL for both kits at `LANES` = 1, 2 and 3 with
-`scripts/elaborate.sh`. The testbench, mutants and the flow through global placement are not
-part of it yet, because they are not built.
+The test command is `make test`. It compares the locked limits, validates both sign-off
+configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
+runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
+at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check and
+`signoff run --early`.
+
+The flow runs per kit, for example `make -f flow.mk place KIT=asap7` (also `KIT=sg13g2`).
+Stages are `synth`, `floorplan`, `grid`, `scan`, `global` and `place`, each writing its
+database under `build/KIT/`. A stage is redone when the content of its inputs changes.
