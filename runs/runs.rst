@@ -23,7 +23,8 @@ not kept.
    5    IHP    carry-save baseline      placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --   566,274 um2  37,912
    ===  =====  =======================  ======  ========  =========  ========  ========  ===  ===========  ======
 
-Run 3 differs from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs
+Run 5 was made from the files of commit 510817a, the earlier runs from working trees between the
+first landing and that commit. Run 3 differs from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs
 from run 4 in the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
 exclude the tap cells (1,606 in run 1, 1,280 in run 2, 1,274 in runs 4 and 5). The IHP cell count of run 1 was
 taken before setup repair, which added 365 buffers.
