@@ -22,3 +22,6 @@ lanes:
 
 # synthesis, floorplan, power grid, scan and placement stages
 include flow.mk
+
+# scan flush and the targets that sign-off does not judge
+include scripts/checks.mk

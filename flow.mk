@@ -114,3 +114,6 @@ ci-flow: $(BUILD)/global.odb
 picture: $(BUILD)/placed.odb
 	$(FLOW_ENV) $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	FLOW_BUILD=$(BUILD) FLOW_PICTURE=runs/$(KIT)_placement.png QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture.py
+
+# clock tree, routing and stream out
+include flow/backend.mk

@@ -139,9 +139,9 @@ Throughput is one sample per lane per cycle.
    R2        tail canceller 1   read ``x1``, ``y1``, products ``tail_q x1`` and ``tail_p y1`` in carry-save form
    R3        tail canceller 2   ``4096 x - tail_q x1 + rnd(tail_p y1, 12)`` in carry-save form
    R4        tail canceller 3   sum, round, saturate ``Y``, write ``x1``, ``y1``; lane registers for ``base_gain``, ``base_thresh``
-   R5        baseline           ``yi``, read ``base``, ``r``, ``z``, update decision; lane registers for the six weights of the cell's set; read ``z1``, ``z2``
-   R6        optimal filter 1   both weighted sums in carry-save form, write ``z1``, ``z2``; ``base`` update in carry-save form
-   R7        optimal filter 2   add, round, saturate ``A`` and ``T``; write ``base``
+   R5        baseline           ``yi``, read ``base``, ``r``, ``z``, update decision; lane registers for the six weights of the cell's set, held as Booth digits; read ``z1``, ``z2``
+   R6        optimal filter 1   both weighted sums reduced to three rows each, write ``z1``, ``z2``; ``base`` update in carry-save form
+   R7        optimal filter 2   last reduction, add, round, saturate ``A`` and ``T``; write ``base``
    R8        amplitude          raw amplitude, line slot L0; source of the exchange outputs
    R9        crosstalk wait 1   line slot L1
    R10       crosstalk wait 2   line slot L2; lane registers for ``couple_west``, ``couple_east``

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] $kit backend.tcl]
 
 # timing before the tree
-set scan_en_free 1
+set scan_en_free 0
 read_sdc constraints/$kit/func.sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,7 +17,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets
 detailed_placement
 
 # timing with the built tree
@@ -29,17 +30,25 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# setup and hold at both corners
+# setup at both corners
+# Setup is repaired with scan_en held at 0, the functional view that sign-off times. Left free,
+# it would time the shift enable from clk into the cfg_clk flops.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# hold at both corners
+# Hold is repaired with scan_en free, so that the scan chains get their hold buffers too.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 # figures
-report_clock_latency -clocks clk
-report_clock_skew -setup -clocks clk
-report_clock_skew -hold -clocks clk
+foreach corner {slow fast} {
+    report_clock_latency -clocks clk -scenes $corner
+    report_clock_skew -scenes $corner
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min

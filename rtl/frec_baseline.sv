@@ -31,12 +31,23 @@ module frec_baseline (
   logic [11:0]        r4_thresh;
 
   logic signed [23:0] base_read;
-  logic signed [25:0] yi_scaled;
-  logic signed [25:0] base_wide;
-  logic signed [25:0] thresh_scaled;
-  logic signed [20:0] residual;
-  logic signed [17:0] z_round;
+  logic [24:0]        yi_wide;
+  logic [24:0]        base_inverted;
+  logic [24:0]        thresh_wide;
+  logic               low_zero;
+  logic               low_over_half;
+  logic [24:0]        residual_high;
+  logic [20:0]        residual;
+  (* keep *) logic [16:0] round_generate [6];
+  (* keep *) logic [16:0] round_propagate [5];
+  logic [16:0]        z_round;
   logic signed [15:0] z;
+  logic [24:0]        over_left;
+  logic [24:0]        over_right;
+  logic [24:0]        over_total;
+  logic [24:0]        under_left;
+  logic [24:0]        under_right;
+  logic [24:0]        under_total;
   logic               update;
 
   logic signed [23:0] r5_base;
@@ -97,6 +108,25 @@ module frec_baseline (
     end
 
     update_sum = {term[16], term[15]};
+  endfunction
+
+  // kogge-stone sum of two words and a carry-in, modulo 2^25
+  function automatic logic [24:0] prefix_add(input logic [24:0] left, input logic [24:0] right, input logic carry_in);
+    logic [24:0] propagate;
+    logic [24:0] group_generate;
+    logic [24:0] group_propagate;
+
+    propagate = left ^ right;
+    group_generate = left & right;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 25; span = 2 * span) begin
+      for (int i = 24; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+    prefix_add = propagate ^ {group_generate[23:0], carry_in};
   endfunction
 
   // coefficient banks and cell state
@@ -198,26 +228,64 @@ module frec_baseline (
     end
   end
 
-  assign yi_scaled = 26'(r4_yi) <<< 8;
-  assign base_wide = 26'(base_read);
-  assign thresh_scaled = 26'({r4_thresh, 8'b0});
+  // with base = 256 high + low, every sum below works on yi and the inverted high part, and the
+  // low byte enters only as a carry-in
+  assign yi_wide = 25'(r4_yi);
+  assign base_inverted = ~{{9{base_read[23]}}, base_read[23:8]};
+  assign thresh_wide = 25'({1'b0, r4_thresh});
+  assign low_zero = base_read[7:0] == 8'd0;
+  assign low_over_half = base_read[7:0] > 8'd128;
 
-  // an updating residual is under 2^20 in magnitude, so 21 bits carry it exactly
-  assign residual = 21'(yi_scaled - base_wide);
-  assign z_round = 18'((yi_scaled - base_wide + 26'sd128) >>> 8);
+  // r = 256 (yi - high - (low != 0)) + (-low mod 256), and an updating residual is under 2^20 in
+  // magnitude, so 21 bits carry it exactly
+  assign residual_high = prefix_add(yi_wide, base_inverted, low_zero);
+  assign residual = {residual_high[12:0], 8'(-base_read[7:0])};
+
+  // rnd(r, 8) = yi - high - (low > 128), which fits 17 bits
+  // Every prefix level of this add is kept because the area mapping otherwise folds the carries
+  // back into a ripple chain, which misses the IHP clock.
+  assign round_generate[0] = {yi_wide[16:1] & base_inverted[16:1], (yi_wide[0] & base_inverted[0]) | ((yi_wide[0] ^ base_inverted[0]) & !low_over_half)};
+  assign round_propagate[0] = yi_wide[16:0] ^ base_inverted[16:0];
+
+  for (genvar level = 0; level < 5; level++) begin : gen_prefix
+    localparam int SPAN = 1 << level;
+
+    for (genvar i = 0; i < 17; i++) begin : gen_bit
+      if (i >= SPAN) begin : gen_merge
+        assign round_generate[level + 1][i] = round_generate[level][i] | (round_propagate[level][i] & round_generate[level][i - SPAN]);
+        if (level < 4) begin : gen_span
+          assign round_propagate[level + 1][i] = round_propagate[level][i] & round_propagate[level][i - SPAN];
+        end
+      end else begin : gen_pass
+        assign round_generate[level + 1][i] = round_generate[level][i];
+        if (level < 4) begin : gen_span
+          assign round_propagate[level + 1][i] = round_propagate[level][i];
+        end
+      end
+    end
+  end
+
+  assign z_round = round_propagate[0] ^ {round_generate[5][15:0], !low_over_half};
 
   always_comb begin
-    if (z_round[17:15] == 3'b000 || z_round[17:15] == 3'b111) begin
+    if (z_round[16:15] == 2'b00 || z_round[16:15] == 2'b11) begin
       z = z_round[15:0];
-    end else if (z_round[17]) begin
+    end else if (z_round[16]) begin
       z = {1'b1, 15'b0};
     end else begin
       z = {1'b0, {15{1'b1}}};
     end
   end
 
-  // |residual| < 256 thresh as two sign tests, each one adder deep
-  assign update = (yi_scaled - base_wide - thresh_scaled < 26'sd0) && (yi_scaled - base_wide + thresh_scaled - 26'sd1 >= 26'sd0);
+  // |r| < 256 thresh as two sign tests: yi - high - thresh - (low != 0) < 0 and
+  // yi - high + thresh - 1 >= 0, each an 18-bit sum
+  assign over_left = yi_wide ^ base_inverted ^ ~thresh_wide;
+  assign over_right = {((yi_wide[23:0] & base_inverted[23:0]) | (yi_wide[23:0] & ~thresh_wide[23:0]) | (base_inverted[23:0] & ~thresh_wide[23:0])), low_zero};
+  assign over_total = prefix_add(over_left, over_right, 1'b1);
+  assign under_left = yi_wide ^ base_inverted ^ thresh_wide;
+  assign under_right = {((yi_wide[23:0] & base_inverted[23:0]) | (yi_wide[23:0] & thresh_wide[23:0]) | (base_inverted[23:0] & thresh_wide[23:0])), 1'b0};
+  assign under_total = prefix_add(under_left, under_right, 1'b0);
+  assign update = over_total[17] && !under_total[17];
 
   frec_clock_gate u_stage5_gate (
     .clk         (clk),
@@ -272,6 +340,6 @@ module frec_baseline (
   end
 
   // stage 7: add, written at R7
-  assign base_next = 24'(r6_base_sum + r6_base_carry + 25'(r6_base_round));
+  assign base_next = 24'(prefix_add(r6_base_sum, r6_base_carry, r6_base_round));
 
 endmodule

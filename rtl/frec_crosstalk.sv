@@ -90,6 +90,8 @@ module frec_crosstalk #(
 
   logic [29:0]        correction_row [5];
   logic [59:0]        correction_pair;
+  (* keep *) logic [29:0] sum_generate [6];
+  (* keep *) logic [29:0] sum_propagate [5];
   logic signed [29:0] correction_total;
   logic signed [19:0] amp_round;
   logic signed [17:0] amp;
@@ -351,7 +353,32 @@ module frec_crosstalk #(
   assign correction_row[3] = ~neighbour_east_sum;
   assign correction_row[4] = ~neighbour_east_carry;
   assign correction_pair = reduce_five(correction_row[0], correction_row[1], correction_row[2], correction_row[3], correction_row[4]);
-  assign correction_total = correction_pair[29:0] + correction_pair[59:30];
+
+  // kogge-stone add
+  // Every prefix level is kept because the area mapping otherwise folds the carries back into a
+  // ripple chain, which misses the IHP clock.
+  assign sum_generate[0] = correction_pair[29:0] & correction_pair[59:30];
+  assign sum_propagate[0] = correction_pair[29:0] ^ correction_pair[59:30];
+
+  for (genvar level = 0; level < 5; level++) begin : gen_prefix
+    localparam int SPAN = 1 << level;
+
+    for (genvar i = 0; i < 30; i++) begin : gen_bit
+      if (i >= SPAN) begin : gen_merge
+        assign sum_generate[level + 1][i] = sum_generate[level][i] | (sum_propagate[level][i] & sum_generate[level][i - SPAN]);
+        if (level < 4) begin : gen_span
+          assign sum_propagate[level + 1][i] = sum_propagate[level][i] & sum_propagate[level][i - SPAN];
+        end
+      end else begin : gen_pass
+        assign sum_generate[level + 1][i] = sum_generate[level][i];
+        if (level < 4) begin : gen_span
+          assign sum_propagate[level + 1][i] = sum_propagate[level][i];
+        end
+      end
+    end
+  end
+
+  assign correction_total = sum_propagate[0] ^ {sum_generate[5][28:0], 1'b0};
   assign amp_round = 20'(correction_total >>> 10);
 
   always_comb begin

@@ -35,20 +35,22 @@ module frec_optimal_filter (
   logic signed [15:0] z2_read;
 
   logic [1:0]         selected_set;
-  logic signed [9:0]  r5_weight [6];
+  logic [14:0]        r5_digits [6];
   logic signed [15:0] r5_z1;
   logic signed [15:0] r5_z2;
 
-  logic [55:0]        amp_pair;
-  logic [55:0]        time_pair;
+  logic [83:0]        amp_rows;
+  logic [83:0]        time_rows;
 
   logic               r6_valid;
   logic [3:0]         r6_cell;
-  logic [27:0]        r6_amp_sum;
-  logic [27:0]        r6_amp_carry;
-  logic [27:0]        r6_time_sum;
-  logic [27:0]        r6_time_carry;
+  logic [27:0]        r6_row [2][3];
 
+  logic [27:0]        sum_left [2];
+  logic [27:0]        sum_right [2];
+  (* keep *) logic [27:0] sum_generate [2][6];
+  (* keep *) logic [27:0] sum_propagate [2][5];
+  logic [27:0]        sum_total [2];
   logic signed [27:0] amp_total;
   logic signed [27:0] time_total;
   logic signed [19:0] amp_round;
@@ -61,29 +63,42 @@ module frec_optimal_filter (
   logic               stage6_clk;
   logic               stage7_clk;
 
-  // three-term weighted sum plus the rounding constant as a carry-save pair, from radix-4 Booth
-  // rows reduced by 3:2 compressors, so that stage 7 holds the only carry-propagate add
-  function automatic logic [55:0] weighted_sum(
-    input logic [9:0]  weight0,
-    input logic [9:0]  weight1,
-    input logic [9:0]  weight2,
+  // radix-4 Booth digits of a weight, each as negative, one and two times the multiplicand
+  function automatic logic [14:0] booth_digits(input logic [9:0] weight);
+    logic high;
+    logic middle;
+    logic low;
+
+    for (int j = 0; j < 5; j++) begin
+      high = weight[2 * j + 1];
+      middle = weight[2 * j];
+      low = (j == 0) ? 1'b0 : weight[2 * j - 1];
+      booth_digits[3 * j] = high && !(middle && low);
+      booth_digits[3 * j + 1] = middle != low;
+      booth_digits[3 * j + 2] = middle == low && high != middle;
+    end
+  endfunction
+
+  // three-term weighted sum plus the rounding constant as three rows, from the Booth rows reduced
+  // by 3:2 compressors, so that stage 7 holds one compressor level and the carry-propagate add
+  function automatic logic [83:0] weighted_sum(
+    input logic [14:0] digits0,
+    input logic [14:0] digits1,
+    input logic [14:0] digits2,
     input logic [15:0] tap0,
     input logic [15:0] tap1,
     input logic [15:0] tap2
   );
-    logic [9:0]  weight [3];
+    logic [14:0] digits [3];
     logic [27:0] tap [3];
-    logic [27:0] term [50];
+    logic [27:0] term [48];
     logic [27:0] negation;
     logic [27:0] multiple;
-    logic        high;
-    logic        middle;
-    logic        low;
     logic        negative;
 
-    weight[0] = weight0;
-    weight[1] = weight1;
-    weight[2] = weight2;
+    digits[0] = digits0;
+    digits[1] = digits1;
+    digits[2] = digits2;
     tap[0] = {{12{tap0[15]}}, tap0};
     tap[1] = {{12{tap1[15]}}, tap1};
     tap[2] = {{12{tap2[15]}}, tap2};
@@ -92,13 +107,10 @@ module frec_optimal_filter (
     for (int p = 0; p < 3; p++) begin
       negation = '0;
       for (int j = 0; j < 5; j++) begin
-        high = weight[p][2 * j + 1];
-        middle = weight[p][2 * j];
-        low = (j == 0) ? 1'b0 : weight[p][2 * j - 1];
-        negative = high && !(middle && low);
-        if (middle != low) begin
+        negative = digits[p][3 * j];
+        if (digits[p][3 * j + 1]) begin
           multiple = tap[p];
-        end else if (high != middle) begin
+        end else if (digits[p][3 * j + 2]) begin
           multiple = tap[p] << 1;
         end else begin
           multiple = '0;
@@ -112,13 +124,13 @@ module frec_optimal_filter (
     // rounding constant in a free bit of the negation row
     term[15][7] = 1'b1;
 
-    // 3:2 reduction, oldest rows first
-    for (int k = 0; k < 16; k++) begin
+    // 3:2 reduction, oldest rows first, up to the last level
+    for (int k = 0; k < 15; k++) begin
       term[18 + 2 * k] = term[3 * k] ^ term[3 * k + 1] ^ term[3 * k + 2];
       term[19 + 2 * k] = ((term[3 * k] & term[3 * k + 1]) | (term[3 * k] & term[3 * k + 2]) | (term[3 * k + 1] & term[3 * k + 2])) << 1;
     end
 
-    weighted_sum = {term[49], term[48]};
+    weighted_sum = {term[47], term[46], term[45]};
   endfunction
 
   // weight set bank and cell state
@@ -183,7 +195,7 @@ module frec_optimal_filter (
     end
   end
 
-  // stage 5: weights and taps into lane registers
+  // stage 5: Booth digits of the weights and the taps into lane registers
   assign selected_set = weight_set_bank[r4_index];
 
   always_comb begin
@@ -206,15 +218,15 @@ module frec_optimal_filter (
 
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < 6; k++) begin
-      r5_weight[k] <= weights[(6 * selected_set + k) * 10 +: 10];
+      r5_digits[k] <= booth_digits(weights[(6 * selected_set + k) * 10 +: 10]);
     end
     r5_z1 <= z1_read;
     r5_z2 <= z2_read;
   end
 
   // stage 6: weighted sums in carry-save form
-  assign amp_pair = weighted_sum(r5_weight[0], r5_weight[1], r5_weight[2], r5_z, r5_z1, r5_z2);
-  assign time_pair = weighted_sum(r5_weight[3], r5_weight[4], r5_weight[5], r5_z, r5_z1, r5_z2);
+  assign amp_rows = weighted_sum(r5_digits[0], r5_digits[1], r5_digits[2], r5_z, r5_z1, r5_z2);
+  assign time_rows = weighted_sum(r5_digits[3], r5_digits[4], r5_digits[5], r5_z, r5_z1, r5_z2);
 
   frec_clock_gate u_stage6_gate (
     .clk         (clk),
@@ -233,15 +245,44 @@ module frec_optimal_filter (
 
   always_ff @(posedge stage6_clk) begin
     r6_cell <= r5_cell;
-    r6_amp_sum <= amp_pair[27:0];
-    r6_amp_carry <= amp_pair[55:28];
-    r6_time_sum <= time_pair[27:0];
-    r6_time_carry <= time_pair[55:28];
+    for (int k = 0; k < 3; k++) begin
+      r6_row[0][k] <= amp_rows[28 * k +: 28];
+      r6_row[1][k] <= time_rows[28 * k +: 28];
+    end
   end
 
-  // stage 7: carry-propagate add, round, saturate
-  assign amp_total = r6_amp_sum + r6_amp_carry;
-  assign time_total = r6_time_sum + r6_time_carry;
+  // stage 7: last compressor level, kogge-stone add, round, saturate
+  // Every prefix level of the kogge-stone adds is kept because the area mapping otherwise folds
+  // the carries back into a ripple chain, which misses the IHP clock.
+  for (genvar k = 0; k < 2; k++) begin : gen_sum
+    assign sum_left[k] = r6_row[k][0] ^ r6_row[k][1] ^ r6_row[k][2];
+    assign sum_right[k] = ((r6_row[k][0] & r6_row[k][1]) | (r6_row[k][0] & r6_row[k][2]) | (r6_row[k][1] & r6_row[k][2])) << 1;
+    assign sum_generate[k][0] = sum_left[k] & sum_right[k];
+    assign sum_propagate[k][0] = sum_left[k] ^ sum_right[k];
+
+    for (genvar level = 0; level < 5; level++) begin : gen_prefix
+      localparam int SPAN = 1 << level;
+
+      for (genvar i = 0; i < 28; i++) begin : gen_bit
+        if (i >= SPAN) begin : gen_merge
+          assign sum_generate[k][level + 1][i] = sum_generate[k][level][i] | (sum_propagate[k][level][i] & sum_generate[k][level][i - SPAN]);
+          if (level < 4) begin : gen_span
+            assign sum_propagate[k][level + 1][i] = sum_propagate[k][level][i] & sum_propagate[k][level][i - SPAN];
+          end
+        end else begin : gen_pass
+          assign sum_generate[k][level + 1][i] = sum_generate[k][level][i];
+          if (level < 4) begin : gen_span
+            assign sum_propagate[k][level + 1][i] = sum_propagate[k][level][i];
+          end
+        end
+      end
+    end
+
+    assign sum_total[k] = sum_propagate[k][0] ^ {sum_generate[k][5][26:0], 1'b0};
+  end
+
+  assign amp_total = sum_total[0];
+  assign time_total = sum_total[1];
   assign amp_round = 20'(amp_total >>> 8);
   assign time_round = 20'(time_total >>> 8);
 

@@ -54,10 +54,12 @@ module frec_tail_canceller (
   logic [28:0]        r3_y_sum;
   logic [28:0]        r3_y_carry;
 
-  logic signed [28:0] y_sum;
+  logic [28:0]        y_sum;
+  logic [28:0]        round_left;
+  logic [28:0]        round_right;
+  logic [28:0]        y_rounded;
   logic signed [27:0] y_next;
-  logic signed [28:0] yi_total;
-  logic signed [16:0] yi_round;
+  logic [16:0]        yi_round;
   logic signed [15:0] yi;
 
   logic               stage2_clk;
@@ -101,6 +103,24 @@ module frec_tail_canceller (
     end
 
     coefficient_product = {term[19], term[18]};
+  endfunction
+
+  // kogge-stone sum of two words, modulo 2^29
+  function automatic logic [28:0] prefix_add(input logic [28:0] left, input logic [28:0] right);
+    logic [28:0] propagate;
+    logic [28:0] group_generate;
+    logic [28:0] group_propagate;
+
+    propagate = left ^ right;
+    group_generate = left & right;
+    group_propagate = propagate;
+    for (int span = 1; span < 29; span = 2 * span) begin
+      for (int i = 28; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+    prefix_add = propagate ^ {group_generate[27:0], 1'b0};
   endfunction
 
   // 3:2 reduction of six 29-bit rows to two
@@ -284,7 +304,7 @@ module frec_tail_canceller (
 
   // stage 4: sum, round, saturate
   // the sum fits 29 bits, so the pair taken modulo 2^29 is exact
-  assign y_sum = r3_y_sum + r3_y_carry;
+  assign y_sum = prefix_add(r3_y_sum, r3_y_carry);
 
   always_comb begin
     if (y_sum[28:27] == 2'b01) begin
@@ -296,9 +316,12 @@ module frec_tail_canceller (
     end
   end
 
-  // yi is rounded from the unsaturated sum, which gives the same value as rounding y_next
-  assign yi_total = r3_y_sum + r3_y_carry + 29'd2048;
-  assign yi_round = 17'(yi_total >>> 12);
+  // yi is rounded from the unsaturated sum, which gives the same value as rounding y_next, and
+  // the 2048 enters through its own compressor level beside the sum
+  assign round_left = r3_y_sum ^ r3_y_carry ^ 29'd2048;
+  assign round_right = ((r3_y_sum & r3_y_carry) | (r3_y_sum & 29'd2048) | (r3_y_carry & 29'd2048)) << 1;
+  assign y_rounded = prefix_add(round_left, round_right);
+  assign yi_round = y_rounded[28:12];
 
   always_comb begin
     if (yi_round[16:15] == 2'b00 || yi_round[16:15] == 2'b11) begin

@@ -28,12 +28,12 @@ repair had inserted and then failed on.
 
 .. table:: Run 1, placed, slow corner, ideal clocks
 
-   =====  ========  =========  =========  ===========  ==========
-   Kit    WNS       TNS        Hold       Cells        Cell area
-   =====  ========  =========  =========  ===========  ==========
-   ASAP7  -112 ps   -17.2 ns   -12 ps     52,758       6,420 um2
-   IHP    -2.02 ns  -491.8 ns  -0.21 ns   57,015       729,108 um2
-   =====  ========  =========  =========  ===========  ==========
+   =====  ========  =========  ========  ======  ===========
+   Kit    WNS       TNS        Hold      Cells   Cell area
+   =====  ========  =========  ========  ======  ===========
+   ASAP7  -112 ps   -17.2 ns   -12 ps    52,758  6,420 um2
+   IHP    -2.02 ns  -491.8 ns  -0.21 ns  57,015  729,108 um2
+   =====  ========  =========  ========  ======  ===========
 
 The IHP cell count was taken before setup repair, which added 365 buffers. In this run
 ``scan_en`` was left free during repair. Clock tree, routing and sign-off were

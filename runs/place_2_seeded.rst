@@ -36,13 +36,13 @@ threshold compare, rounding and saturation.
 
 .. table:: Placed, slow corner, ideal clocks, scan flops and clock gates in
 
-   ==============  =========  ========  =========  ===========  ==========  ===========
-   Kit, run        WNS        TNS       Hold       Cells        Cell area   Place stage
-   ==============  =========  ========  =========  ===========  ==========  ===========
-   ASAP7           +0.4 ps    0         -16 ps     33,349       4,757 um2   1 min 19 s
-   IHP, buffering  -1.31 ns   -169.9 ns -0.12 ns   41,245       591,812 um2 7 min 13 s
-   IHP, no buffer  -1.04 ns   -78.1 ns  -0.12 ns   40,957       590,963 um2 2 min 41 s
-   ==============  =========  ========  =========  ===========  ==========  ===========
+   ==============  ========  =========  ========  ======  ===========  ===========
+   Kit, run        WNS       TNS        Hold      Cells   Cell area    Place stage
+   ==============  ========  =========  ========  ======  ===========  ===========
+   ASAP7           +0.4 ps   0          -16 ps    33,349  4,757 um2    1 min 19 s
+   IHP, buffering  -1.31 ns  -169.9 ns  -0.12 ns  41,245  591,812 um2  7 min 13 s
+   IHP, no buffer  -1.04 ns  -78.1 ns   -0.12 ns  40,957  590,963 um2  2 min 41 s
+   ==============  ========  =========  ========  ======  ===========  ===========
 
 Cells exclude the 1,280 ASAP7 tap cells. Hold is read with ideal clocks before any hold
 repair. The ASAP7 outline is 72.58 by 116.10 um and the IHP outline 763.20 by 1224.72 um.

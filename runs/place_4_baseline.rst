@@ -12,15 +12,15 @@ ASAP7 met setup before repair, and repair had nothing left to do::
 
 .. table:: ASAP7 worst slack per unit, run 4
 
-   ===========  ===============================================  =========
-   Unit         Worst endpoint                                   Slack
-   ===========  ===============================================  =========
-   crosstalk    ``gen_lane[0].u_lane/u_xtalk/neighbour_west_sum[23]``  +92 ps
-   filter       ``gen_lane[1].u_lane/u_filter/r6_time_sum[24]``        +92 ps
-   baseline     ``gen_lane[0].u_lane/u_base/r5_z[9]``                  +132 ps
-   tail         ``gen_lane[1].u_lane/u_tail/r2_pole_sum[35]``          +155 ps
-   front        ``gen_lane[0].u_lane/u_front/r1_x[11]``                +206 ps
-   ===========  ===============================================  =========
+   =========  =====================================================  =======
+   Unit       Worst endpoint                                         Slack
+   =========  =====================================================  =======
+   crosstalk  ``gen_lane[0].u_lane/u_xtalk/neighbour_west_sum[23]``  +92 ps
+   filter     ``gen_lane[1].u_lane/u_filter/r6_time_sum[24]``        +92 ps
+   baseline   ``gen_lane[0].u_lane/u_base/r5_z[9]``                  +132 ps
+   tail       ``gen_lane[1].u_lane/u_tail/r2_pole_sum[35]``          +155 ps
+   front      ``gen_lane[0].u_lane/u_front/r1_x[11]``                +206 ps
+   =========  =====================================================  =======
 
 IHP still misses by 0.5 ns. Its worst paths are in the RTL: the final 28-bit add, rounding and
 saturation of the tail canceller (stage 4), the Booth rows and compressor tree of the optimal
@@ -36,12 +36,12 @@ change. Setup repair found no buffer strings on these paths.
 
 .. table:: Run 4, placed, slow corner, ideal clocks
 
-   =====  ========  ========  ========  ======  ===========  ====================  ==========
-   Kit    WNS       TNS       Hold      Cells   Cell area    Outline               Place step
-   =====  ========  ========  ========  ======  ===========  ====================  ==========
-   ASAP7  +92 ps    0         -16 ps    32,618  4,733 um2    72.58 x 115.56 um     1 min 18 s
-   IHP    -0.50 ns  -25.4 ns  -0.14 ns  40,211  591,601 um2  768.00 x 1232.28 um   2 min 26 s
-   =====  ========  ========  ========  ======  ===========  ====================  ==========
+   =====  ========  ========  ========  ======  ===========  ===================  ==========
+   Kit    WNS       TNS       Hold      Cells   Cell area    Outline              Place step
+   =====  ========  ========  ========  ======  ===========  ===================  ==========
+   ASAP7  +92 ps    0         -16 ps    32,618  4,733 um2    72.58 x 115.56 um    1 min 18 s
+   IHP    -0.50 ns  -25.4 ns  -0.14 ns  40,211  591,601 um2  768.00 x 1232.28 um  2 min 26 s
+   =====  ========  ========  ========  ======  ===========  ===================  ==========
 
 Both databases hold 4,017 scan flops in eight ``clk`` chains of 496 or 497 and one
 ``cfg_clk`` chain of 42. The floorplan check passes on IHP. On ASAP7 it fails only the unit

@@ -26,19 +26,18 @@ ASAP7 had none.
 
 .. table:: Run 4 and run 5, placed, slow corner, ideal clocks
 
-   =====  ===  ========  ========  ========  ======  ===========  ===========
+   =====  ===  ========  ========  ========  ======  ===========  ==========
    Kit    Run  WNS       TNS       Hold      Cells   Cell area    Unit order
-   =====  ===  ========  ========  ========  ======  ===========  ===========
+   =====  ===  ========  ========  ========  ======  ===========  ==========
    ASAP7  4    +92 ps    0         -16 ps    32,618  4,733 um2    FAIL
    ASAP7  5    +89 ps    0         -16 ps    32,672  4,738 um2    PASS
    IHP    4    -0.50 ns  -25.4 ns  -0.14 ns  40,211  591,601 um2  PASS
    IHP    5    -0.09 ns  -0.91 ns  -0.22 ns  37,912  566,274 um2  PASS
-   =====  ===  ========  ========  ========  ======  ===========  ===========
+   =====  ===  ========  ========  ========  ======  ===========  ==========
 
 Both kits now meet the placement targets (-47 ps on ASAP7, -0.29 ns on IHP). The IHP worst
 paths remain in stage 5 of the baseline tracker and stage 4 of the tail canceller
 (``r5_z[0]`` -0.09 ns, ``r4_yi[7]`` -0.06 ns), with under 0.1 ns to spare for the clock tree.
 The ASAP7 worst path is the crosstalk sum ``neighbour_west_sum[22]``. The floorplan check
-passes on both placed databases. The pictures ``asap7_placement.png`` and
-``sg13g2_placement.png`` show this run, with the fronts along the south edge. Clock tree,
-routing and sign-off were not run.
+passes on both placed databases. The pictures of this run, since replaced by those of run 6,
+showed the fronts along the south edge. Clock tree, routing and sign-off were not run.

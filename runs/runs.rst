@@ -9,26 +9,28 @@ not kept.
 
 .. table:: Placement runs
 
-   ===  =====  =======================  ======  ========  =========  ========  ========  ===  ===========  ======
-   Run  Kit    RTL                      Stage   WNS       TNS        Hold      Overflow  DRC  Cell area    Cells
-   ===  =====  =======================  ======  ========  =========  ========  ========  ===  ===========  ======
-   1    ASAP7  first landing            placed  -112 ps   -17.2 ns   -12 ps    --        --   6,420 um2    52,758
-   1    IHP    first landing            placed  -2.02 ns  -491.8 ns  -0.21 ns  --        --   729,108 um2  57,015
-   2    ASAP7  carry-save products      placed  +0.4 ps   0          -16 ps    0.00%     --   4,757 um2    33,349
-   2    IHP    carry-save products      placed  -1.31 ns  -169.9 ns  -0.12 ns  0.57%     --   591,812 um2  41,245
-   3    IHP    carry-save products      placed  -1.04 ns  -78.1 ns   -0.12 ns  0.57%     --   590,963 um2  40,957
-   4    ASAP7  carry-save baseline      placed  +92 ps    0          -16 ps    0.00%     --   4,733 um2    32,618
-   4    IHP    carry-save baseline      placed  -0.50 ns  -25.4 ns   -0.14 ns  0.59%     --   591,601 um2  40,211
-   5    ASAP7  carry-save baseline      placed  +89 ps    0          -16 ps    0.00%     --   4,738 um2    32,672
-   5    IHP    carry-save baseline      placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --   566,274 um2  37,912
-   ===  =====  =======================  ======  ========  =========  ========  ========  ===  ===========  ======
+   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
+   Run  Kit    RTL                  Stage   WNS       TNS        Hold      Overflow  DRC  Cell area    Cells
+   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
+   1    ASAP7  first landing        placed  -112 ps   -17.2 ns   -12 ps    --        --   6,420 um2    52,758
+   1    IHP    first landing        placed  -2.02 ns  -491.8 ns  -0.21 ns  --        --   729,108 um2  57,015
+   2    ASAP7  carry-save products  placed  +0.4 ps   0          -16 ps    0.00%     --   4,757 um2    33,349
+   2    IHP    carry-save products  placed  -1.31 ns  -169.9 ns  -0.12 ns  0.57%     --   591,812 um2  41,245
+   3    IHP    carry-save products  placed  -1.04 ns  -78.1 ns   -0.12 ns  0.57%     --   590,963 um2  40,957
+   4    ASAP7  carry-save baseline  placed  +92 ps    0          -16 ps    0.00%     --   4,733 um2    32,618
+   4    IHP    carry-save baseline  placed  -0.50 ns  -25.4 ns   -0.14 ns  0.59%     --   591,601 um2  40,211
+   5    ASAP7  carry-save baseline  placed  +89 ps    0          -16 ps    0.00%     --   4,738 um2    32,672
+   5    IHP    carry-save baseline  placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --   566,274 um2  37,912
+   6    ASAP7  prefix adders        placed  +121 ps   0          -16 ps    --        --   5,004 um2    35,505
+   6    IHP    prefix adders        placed  +0.10 ns  0          -0.21 ns  --        --   609,032 um2  41,834
+   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
 
-Run 5 was made from the files of commit 510817a, the earlier runs from working trees between the
-first landing and that commit. Run 3 differs from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs
+Run 5 was made from the files of commit 510817a, run 6 from those of the commit that adds its
+record, and the earlier runs from working trees between the first landing and commit 510817a. Run 3 differs from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs
 from run 4 in the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
 exclude the tap cells (1,606 in run 1, 1,280 in run 2, 1,274 in runs 4 and 5). The IHP cell count of run 1 was
 taken before setup repair, which added 365 buffers.
 
 Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
-``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5),
+``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst`` (runs 6),
 ``scan_shared_tie.rst`` (scan chain stitching) and ``ci_flow.rst`` (the CI flow).

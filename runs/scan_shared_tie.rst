@@ -27,11 +27,11 @@ The ASAP7 netlist has one tie cell per bit and was not affected.
 
 .. table:: Scan chains, IHP global placement
 
-   ======  ==============================================  ==============
-   Run     Chain lengths (clk chains 0 to 7, cfg_clk 8)    Floorplan check
-   ======  ==============================================  ==============
-   before  452 x 7, 453, 42, every clk chain open          FAIL
-   after   477/478/477/478/478/477/478/478, 42             PASS
-   ======  ==============================================  ==============
+   ======  ============================================  ===============
+   Run     Chain lengths (clk chains 0 to 7, cfg_clk 8)  Floorplan check
+   ======  ============================================  ===============
+   before  452 x 7, 453, 42, every clk chain open        FAIL
+   after   477/478/477/478/478/477/478/478, 42           PASS
+   ======  ============================================  ===============
 
 The chain lengths after the fix come from a later synthesis with 3,863 scan flops.

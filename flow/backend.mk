@@ -1,0 +1,24 @@
+.PHONY: cts route final
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final/frec.gds
+
+$(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/cts.tcl)
+$(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
+$(BUILD)/keys/final: $(BUILD)/keys/route FORCE
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
+
+# clock tree, routing and stream out
+$(BUILD)/cts.odb: $(BUILD)/keys/cts $(BUILD)/placed.odb
+	$(FLOW_ENV) FLOW_INPUT=placed.odb $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail $(BUILD)/logs/cts.log; exit 1)
+
+$(BUILD)/routed.odb: $(BUILD)/keys/route $(BUILD)/cts.odb
+	$(FLOW_ENV) FLOW_INPUT=cts.odb $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail $(BUILD)/logs/route.log; exit 1)
+
+# The database, DEF, netlist and GDS come from one run, so the GDS stands for all of them.
+$(BUILD)/final/frec.gds: $(BUILD)/keys/final $(BUILD)/routed.odb
+	rm -rf $(BUILD)/final
+	$(FLOW_ENV) FLOW_INPUT=routed.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || (tail $(BUILD)/logs/final.log; exit 1)

@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] $kit backend.tcl]
+
+file mkdir $build/reports
+
+# timing
+set scan_en_free 0
+set ::clock_tree_built 1
+read_sdc constraints/$kit/func.sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# edge keep-out lifted
+# The global router counts a keep-out strip inside the first gcell column as blocking every
+# horizontal track into the next column, the pins' own tracks too, so each west pin would show
+# as overflow. The edge strips are lifted for global routing and put back unchanged before
+# detailed routing, which keeps to them.
+set die [$block getDieArea]
+set keep_out {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+        lappend keep_out [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# global route
+# Capacity is reduced on the crowded lower layers, which shortens detailed routing. Global
+# routing stops with an error on any overflow.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# repair at global route
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# antennas
+# Diodes are added at global route, while there is still room beside the gates.
+if {$antenna_diode ne ""} {
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+    check_placement
+}
+
+# edge keep-out restored
+foreach strip $keep_out {
+    lassign $strip layer x0 y0 x1 y1
+    set obstruction [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    $obstruction setExceptPGNetsObstruction
+}
+
+# fill
+# Fill goes in ahead of detailed routing, so that no later cell meets a routed wire.
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# detailed route
+set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+if {$antenna_diode ne ""} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas $antenna_diode
+        filler_placement $fill_cells
+        global_connect
+        detailed_route {*}$route_options
+    }
+}
+check_antennas -report_file $build/reports/antennas.rpt
+
+# edge keep-out
+# Apart from its own pin, no signal wire may come within one spacing of the west and east
+# edges, the strip that the floorplan blocked.
+set dbu [$block getDbUnitsPerMicron]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set intrusions {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set spacing [$layer getSpacing]
+            if {[$shape xMin] >= [$die xMin] + $spacing && [$shape xMax] <= [$die xMax] - $spacing} {
+                continue
+            }
+            set at_pin 0
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        if {[$box getTechLayer] eq $layer && [$box yMin] - $spacing <= [$shape yMin]
+                                && [$box yMax] + $spacing >= [$shape yMax]} {
+                            set at_pin 1
+                        }
+                    }
+                }
+            }
+            if {!$at_pin} {
+                lappend intrusions [format "%s on %s at %.3f %.3f um" [$net getName] [$layer getName] \
+                    [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
+            }
+        }
+    }
+}
+if {[llength $intrusions]} {
+    error "[llength $intrusions] signal wires in the edge keep-out: [join [lrange $intrusions 0 9] {, }]"
+}
+
+# figures
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+write_db $build/routed.odb

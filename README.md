@@ -10,7 +10,7 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/asap7_placement.png" width="160" alt="ASAP7 placement">
 
-ASAP7 placement of run 5: lane fronts (blue) along the south edge, then tail canceller
+ASAP7 placement of run 6: lane fronts (blue) along the south edge, then tail canceller
 (orange), baseline (green), optimal filter (red) and crosstalk (purple) to the north; register
 port (pink), register block (brown) and weight sets (cyan) in the spine between the lanes.
 
@@ -19,17 +19,18 @@ tree, routing, GDS and the full sign-off run are not done yet.
 
 ## Targets
 
-Figures of placement come from run 5 (`runs/runs.rst`), made from commit 510817a. Bench
-figures come from the `workload` run of the testbench at the same commit.
+Figures of placement come from run 6 (`runs/runs.rst`), made from the commit that adds its
+record (`runs/place_6_prefix.rst`). Bench figures come from the `workload` run of the testbench
+at the same commit.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (0.943 ns) / 175 MHz (5.714 ns) at the slow corner | placed WNS +89 ps, ideal clocks | placed WNS -0.09 ns, ideal clocks |
+| Core clock | 1.06 GHz (0.943 ns) / 175 MHz (5.714 ns) at the slow corner | placed WNS +121 ps, ideal clocks | placed WNS +0.10 ns, ideal clocks |
 | Placed timing within 5% of the period | -47 ps / -0.29 ns | met | met |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Placed cells | about 45,000 / 30,000 | 32,672 plus 1,274 taps | 37,912 |
-| Outline, height 1.6 times width | 60% / 58% utilization | 72.58 x 115.56 um at 60.1% | 768.00 x 1,232.28 um at 57.8% |
+| Placed cells | about 45,000 / 30,000 | 35,505 plus 1,316 taps | 41,834 |
+| Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
 | Clock insertion delay | 350 ps / 2.7 ns | not measured (no clock tree) | not measured |
 | Clock skew | 80 ps / 0.6 ns | not measured | not measured |
 | SLVT share | at most 32% of cells | 0% at placement | not applicable |
@@ -38,7 +39,8 @@ figures come from the `workload` run of the testbench at the same commit.
 
 The cell counts lie below the planned sizes. `LANES` stays at 2: the first synthesis gave
 about 43,000 cells on both kits at `LANES` = 2, and pipelining the arithmetic into carry-save
-form later brought ASAP7 to about 32,700 placed cells. `LANES` = 3 would put IHP near 57,000.
+form and prefix adders brought ASAP7 to about 35,500 placed cells. `LANES` = 3 would put IHP
+near 63,000.
 The design is neither padded nor cut to reach a size.
 
 ## Status
@@ -54,7 +56,8 @@ The design is neither padded nor cut to reach a size.
 | Constraints (`constraints/`) | `func` and `shift` for both kits; the early sign-off passes |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
 | Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
-| Clock tree, routing, GDS, ECO | not done |
+| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); a development run on ASAP7 built the tree (316.7 ps insertion, 96.5 ps skew at SS) and routed globally without overflow, but detailed routing was not completed |
+| Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | pass on both placed databases (chains of 496 to 497 and 42 flops; outline, utilization, SLVT share); clock targets need a tree |
 | Full sign-off | not run; every open check is listed in `signoff/pending` |
 
 ## Tools
@@ -72,5 +75,6 @@ at `LANES` = 1 and 3, and takes both kits through global placement, the floorpla
 `signoff run --early`.
 
 The flow runs per kit, for example `make -f flow.mk place KIT=asap7` (also `KIT=sg13g2`).
-Stages are `synth`, `floorplan`, `grid`, `scan`, `global` and `place`, each writing its
-database under `build/KIT/`. A stage is redone when the content of its inputs changes.
+Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route` and `final`,
+each writing its database under `build/KIT/`. `make scan-flush KIT=...` and `make targets KIT=...`
+run the project's own checks on a database. A stage is redone when the content of its inputs changes.
