@@ -202,7 +202,7 @@ puts "clock tree above all $sinks clk sinks"
 foreach corner [dict keys $corners] {
     set log build/checks/$kit/targets_$corner.log
     set status [catch {exec env CHECK_CORNER=$corner openroad -no_init -no_splash -exit -threads 4 \
-        [info script] > $log 2>&1} message]
+        [info script] >& $log} message]
     set channel [open $log]
     set text [read $channel]
     close $channel
