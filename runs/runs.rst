@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every figure is at the slow corner with ideal clocks, 5% OCV and the setup uncertainty of the
-constraints, after setup repair and detailed placement. Hold is read before any hold repair.
-Overflow is the share of global placement tiles over capacity at the end of routability-driven
-placement. No run has reached the clock tree, so there is no DRC count, and the overflow of run 1 was
-not kept.
+Every figure is at the slow corner with 5% OCV and the setup uncertainty of the constraints.
+Placed runs have ideal clocks and are read after setup repair and detailed placement, with hold
+before any hold repair. Run 7 has the built tree, propagated clocks and placement parasitics,
+and its hold is read after hold repair. Overflow is the share of global placement tiles over
+capacity at the end of routability-driven placement. No run has been routed, so there is no DRC
+count, and the overflow of run 1 was not kept.
 
-.. table:: Placement runs
+.. table:: Runs
 
    ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
    Run  Kit    RTL                  Stage   WNS       TNS        Hold      Overflow  DRC  Cell area    Cells
@@ -23,14 +24,18 @@ not kept.
    5    IHP    carry-save baseline  placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --   566,274 um2  37,912
    6    ASAP7  prefix adders        placed  +121 ps   0          -16 ps    --        --   5,004 um2    35,505
    6    IHP    prefix adders        placed  +0.10 ns  0          -0.21 ns  --        --   609,032 um2  41,834
+   7    ASAP7  prefix adders        cts     +87 ps    0          -0.3 ps   --        --   5,387 um2    37,995
+   7    IHP    prefix adders        cts     +0.14 ns  0          +0.03 ns  --        --   673,017 um2  43,531
    ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
 
-Run 5 was made from the files of commit 510817a, run 6 from those of the commit that adds its
-record, and the earlier runs from working trees between the first landing and commit 510817a. Run 3 differs from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs
-from run 4 in the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
-exclude the tap cells (1,606 in run 1, 1,280 in run 2, 1,274 in runs 4 and 5). The IHP cell count of run 1 was
-taken before setup repair, which added 365 buffers.
+Run 5 was made from the files of commit 510817a, runs 6 and 7 from those of commit 84cd32f, and
+the earlier runs from working trees between the first landing and commit 510817a. Run 3 differs
+from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs from run 4 in
+the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
+exclude the tap cells (1,606 in run 1, 1,280 in run 2, 1,274 in runs 4 and 5). The IHP cell
+count of run 1 was taken before setup repair, which added 365 buffers.
 
 Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
-``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst`` (runs 6),
-``scan_shared_tie.rst`` (scan chain stitching) and ``ci_flow.rst`` (the CI flow).
+``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
+(runs 6), ``cts_7_tree.rst`` (runs 7), ``scan_shared_tie.rst`` (scan chain stitching) and
+``ci_flow.rst`` (the CI flow).

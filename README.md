@@ -19,8 +19,9 @@ tree, routing, GDS and the full sign-off run are not done yet.
 
 ## Targets
 
-Figures of placement come from run 6 (`runs/runs.rst`), made from the commit that adds its
-record (`runs/place_6_prefix.rst`). Bench figures come from the `workload` run of the testbench
+Figures of placement come from run 6 (`runs/runs.rst`), made from commit 84cd32f
+(`runs/place_6_prefix.rst`); clock-tree figures come from run 7 on the same files
+(`runs/cts_7_tree.rst`). Bench figures come from the `workload` run of the testbench
 at the same commit.
 
 | Target | Limit | ASAP7 | IHP |
@@ -31,8 +32,8 @@ at the same commit.
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
 | Placed cells | about 45,000 / 30,000 | 35,505 plus 1,316 taps | 41,834 |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay | 350 ps / 2.7 ns | not measured (no clock tree) | not measured |
-| Clock skew | 80 ps / 0.6 ns | not measured | not measured |
+| Clock insertion delay | 350 ps / 2.7 ns | 322 ps at SS (run 7, placement parasitics) | 2.31 ns at slow (run 7) |
+| Clock skew | 80 ps / 0.6 ns | 94 ps at SS, missed (run 7) | 0.42 ns at slow (run 7) |
 | SLVT share | at most 32% of cells | 0% at placement | not applicable |
 | Static IR drop, block share | half of 2% / 3% per rail | not measured | not measured |
 | Row check, exchange slack | within 5% of the period of flat timing | not built | not built |
@@ -56,7 +57,7 @@ The design is neither padded nor cut to reach a size.
 | Constraints (`constraints/`) | `func` and `shift` for both kits; the early sign-off passes |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
 | Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
-| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); a development run on ASAP7 built the tree (316.7 ps insertion, 96.5 ps skew at SS) and routed globally without overflow, but detailed routing was not completed |
+| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); run 7 built the trees of both kits (setup +87 ps and +0.14 ns, hold -0.3 ps and +0.03 ns after repair, placement parasitics); routing has not completed on either kit |
 | Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | pass on both placed databases (chains of 496 to 497 and 42 flops; outline, utilization, SLVT share); clock targets need a tree |
 | Full sign-off | not run; every open check is listed in `signoff/pending` |
 
