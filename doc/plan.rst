@@ -406,13 +406,13 @@ the synthesized netlist, counted with the scan twins of the scanned flops, at 60
 ASAP7 and 58% on IHP. Fixed margins lie between core and die (1.08 by 0.54 um on ASAP7, 4.8 by
 3.78 um on IHP), and core sizes are rounded to the placement grid.
 
-.. table:: Outline at LANES = 2, from the first synthesis
+.. table:: Outline at LANES = 2, from the synthesis of the current RTL
 
    ======  ==============  ==================  ====================
    Kit     Cell area       Core area needed    Die
    ======  ==============  ==================  ====================
-   ASAP7   5,650 um2       9,417 um2           78.19 x 124.74 um
-   IHP     595,624 um2     1,026,938 um2       808.3 x 1,292.8 um
+   ASAP7   5,116 um2       8,526 um2           74.30 x 119.34 um
+   IHP     585,413 um2     1,009,332 um2       801.6 x 1,285.2 um
    ======  ==============  ==================  ====================
 
 The outline is fixed again from each new synthesis until RTL freeze, and locked from then on.
@@ -466,7 +466,7 @@ Clocking
 
 ``clk`` enters at the southwest corner. Its tree runs on the upper routing layers (M4 to M6 on
 ASAP7, Metal3 to Metal5 on IHP), with its wires estimated on M5 and Metal4. The flops' centroid
-lies near the centre of the core, about 60 um from the pin on ASAP7 and 750 um on IHP, and the
+lies near the centre of the core, about 70 um from the pin on ASAP7 and 750 um on IHP, and the
 tree fans out from there through the clock gates.
 
 .. table:: Clock insertion budget at the slow corner
