@@ -34,5 +34,17 @@ Insertion delay is within 350 ps and 2.7 ns. IHP skew is within 0.6 ns. ASAP7 sk
 corner is 94 ps (89 ps on the rising edge) against 80 ps, and the tree is the next thing to mend there: the latest sinks
 are the lane-front select registers near the south edge and the earliest the tail canceller's
 sum registers, so the gated branches of the lane fronts are the place to start. The hold
-figure is the worst after repair, before routing. Routing of run 7 was started on both kits and
+figure is the worst after repair, before routing.
+
+The project's target script (``make targets``) read the same databases, one corner a session,
+with parasitics estimated from placement::
+
+   FAIL skew_SS: 94.080 ps against 80
+   PASS skew_TT: 69.200 ps against 80
+   PASS skew_FF: 60.730 ps against 80
+   PASS slvt_share: 115 of 37995 cells, 0.3% against 32%
+   PASS insertion_slow_1p08V_125C: 2.310 ns against 2.7 over both edges, parasitics estimated from placement
+   PASS skew_slow_1p08V_125C: 0.420 ns against 0.6
+
+At the typical corner ASAP7 has 238 ps of insertion and IHP 1.49 ns. Routing of run 7 was started on both kits and
 had not finished when this record was written.

@@ -14,8 +14,8 @@ ASAP7 placement of run 6: lane fronts (blue) along the south edge, then tail can
 (orange), baseline (green), optimal filter (red) and crosstalk (purple) to the north; register
 port (pink), register block (brown) and weight sets (cyan) in the spine between the lanes.
 
-The design is not signed off. Both kits are placed within the placement target. The clock
-tree, routing, GDS and the full sign-off run are not done yet.
+The design is not signed off. Both kits are placed within the placement target and have a
+first clock tree. Routing, GDS and the full sign-off run are not done yet.
 
 ## Targets
 
@@ -34,7 +34,7 @@ at the same commit.
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
 | Clock insertion delay | 350 ps / 2.7 ns | 322 ps at SS (run 7, placement parasitics) | 2.31 ns at slow (run 7) |
 | Clock skew | 80 ps / 0.6 ns | 94 ps at SS, missed (run 7) | 0.42 ns at slow (run 7) |
-| SLVT share | at most 32% of cells | 0% at placement | not applicable |
+| SLVT share | at most 32% of cells | 0.3% after the clock tree (run 7) | not applicable |
 | Static IR drop, block share | half of 2% / 3% per rail | not measured | not measured |
 | Row check, exchange slack | within 5% of the period of flat timing | not built | not built |
 
@@ -58,7 +58,7 @@ The design is neither padded nor cut to reach a size.
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
 | Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
 | Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); run 7 built the trees of both kits (setup +87 ps and +0.14 ns, hold -0.3 ps and +0.03 ns after repair, placement parasitics); routing has not completed on either kit |
-| Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | pass on both placed databases (chains of 496 to 497 and 42 flops; outline, utilization, SLVT share); clock targets need a tree |
+| Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | scan flush passes on both placed databases (chains of 496 to 497 and 42 flops); targets pass on the run 7 databases except ASAP7 skew at SS |
 | Full sign-off | not run; every open check is listed in `signoff/pending` |
 
 ## Tools
@@ -73,7 +73,7 @@ The test command is `make test`. It compares the locked limits, validates both s
 configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
 at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check and
-`signoff run --early`.
+`signoff run --early`. It takes about 13 minutes on this machine.
 
 The flow runs per kit, for example `make -f flow.mk place KIT=asap7` (also `KIT=sg13g2`).
 Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route` and `final`,
