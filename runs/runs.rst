@@ -5,30 +5,33 @@ Every figure is at the slow corner with 5% OCV and the setup uncertainty of the 
 Placed runs have ideal clocks and are read after setup repair and detailed placement, with hold
 before any hold repair. Run 7 has the built tree, propagated clocks and placement parasitics,
 and its hold is read after hold repair. Overflow is the share of global placement tiles over
-capacity at the end of routability-driven placement. No run has been routed, so there is no DRC
-count, and the overflow of run 1 was not kept.
+capacity at the end of routability-driven placement. Run 8 gives global-route figures, with
+overflow as the global router's, and the router's violation count after its last finished pass
+in the DRC column. No run has a finished route, and the overflow of run 1 was not kept.
 
 .. table:: Runs
 
-   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
-   Run  Kit    RTL                  Stage   WNS       TNS        Hold      Overflow  DRC  Cell area    Cells
-   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
-   1    ASAP7  first landing        placed  -112 ps   -17.2 ns   -12 ps    --        --   6,420 um2    52,758
-   1    IHP    first landing        placed  -2.02 ns  -491.8 ns  -0.21 ns  --        --   729,108 um2  57,015
-   2    ASAP7  carry-save products  placed  +0.4 ps   0          -16 ps    0.00%     --   4,757 um2    33,349
-   2    IHP    carry-save products  placed  -1.31 ns  -169.9 ns  -0.12 ns  0.57%     --   591,812 um2  41,245
-   3    IHP    carry-save products  placed  -1.04 ns  -78.1 ns   -0.12 ns  0.57%     --   590,963 um2  40,957
-   4    ASAP7  carry-save baseline  placed  +92 ps    0          -16 ps    0.00%     --   4,733 um2    32,618
-   4    IHP    carry-save baseline  placed  -0.50 ns  -25.4 ns   -0.14 ns  0.59%     --   591,601 um2  40,211
-   5    ASAP7  carry-save baseline  placed  +89 ps    0          -16 ps    0.00%     --   4,738 um2    32,672
-   5    IHP    carry-save baseline  placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --   566,274 um2  37,912
-   6    ASAP7  prefix adders        placed  +121 ps   0          -16 ps    --        --   5,004 um2    35,505
-   6    IHP    prefix adders        placed  +0.10 ns  0          -0.21 ns  --        --   609,032 um2  41,834
-   7    ASAP7  prefix adders        cts     +87 ps    0          -0.3 ps   --        --   5,387 um2    37,995
-   7    IHP    prefix adders        cts     +0.14 ns  0          +0.03 ns  --        --   673,017 um2  43,531
-   ===  =====  ===================  ======  ========  =========  ========  ========  ===  ===========  ======
+   ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
+   Run  Kit    RTL                  Stage   WNS       TNS        Hold      Overflow  DRC                 Cell area    Cells
+   ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
+   1    ASAP7  first landing        placed  -112 ps   -17.2 ns   -12 ps    --        --                  6,420 um2    52,758
+   1    IHP    first landing        placed  -2.02 ns  -491.8 ns  -0.21 ns  --        --                  729,108 um2  57,015
+   2    ASAP7  carry-save products  placed  +0.4 ps   0          -16 ps    0.00%     --                  4,757 um2    33,349
+   2    IHP    carry-save products  placed  -1.31 ns  -169.9 ns  -0.12 ns  0.57%     --                  591,812 um2  41,245
+   3    IHP    carry-save products  placed  -1.04 ns  -78.1 ns   -0.12 ns  0.57%     --                  590,963 um2  40,957
+   4    ASAP7  carry-save baseline  placed  +92 ps    0          -16 ps    0.00%     --                  4,733 um2    32,618
+   4    IHP    carry-save baseline  placed  -0.50 ns  -25.4 ns   -0.14 ns  0.59%     --                  591,601 um2  40,211
+   5    ASAP7  carry-save baseline  placed  +89 ps    0          -16 ps    0.00%     --                  4,738 um2    32,672
+   5    IHP    carry-save baseline  placed  -0.09 ns  -0.91 ns   -0.22 ns  0.01%     --                  566,274 um2  37,912
+   6    ASAP7  prefix adders        placed  +121 ps   0          -16 ps    --        --                  5,004 um2    35,505
+   6    IHP    prefix adders        placed  +0.10 ns  0          -0.21 ns  --        --                  609,032 um2  41,834
+   7    ASAP7  prefix adders        cts     +87 ps    0          -0.3 ps   --        --                  5,387 um2    37,995
+   7    IHP    prefix adders        cts     +0.14 ns  0          +0.03 ns  --        --                  673,017 um2  43,531
+   8    ASAP7  prefix adders        groute  +57 ps    0          +4.9 ps   0         946 after pass 1    --           --
+   8    IHP    prefix adders        groute  0.00 ns   --         --        0         8,364 after pass 0  --           --
+   ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
-Run 5 was made from the files of commit 510817a, runs 6 and 7 from those of commit 84cd32f, and
+Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f, and
 the earlier runs from working trees between the first landing and commit 510817a. Run 3 differs
 from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs from run 4 in
 the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
@@ -37,5 +40,5 @@ count of run 1 was taken before setup repair, which added 365 buffers.
 
 Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
-(runs 6), ``cts_7_tree.rst`` (runs 7), ``scan_shared_tie.rst`` (scan chain stitching) and
+(runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
 ``ci_flow.rst`` (the CI flow).

@@ -15,7 +15,7 @@ ASAP7 placement of run 6: lane fronts (blue) along the south edge, then tail can
 port (pink), register block (brown) and weight sets (cyan) in the spine between the lanes.
 
 The design is not signed off. Both kits are placed within the placement target and have a
-first clock tree. Routing, GDS and the full sign-off run are not done yet.
+first clock tree. Routing (started in run 8), GDS and the full sign-off run are not done yet.
 
 ## Targets
 
@@ -57,7 +57,7 @@ The design is neither padded nor cut to reach a size.
 | Constraints (`constraints/`) | `func` and `shift` for both kits; the early sign-off passes |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
 | Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
-| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); run 7 built the trees of both kits (setup +87 ps and +0.14 ns, hold -0.3 ps and +0.03 ns after repair, placement parasitics); routing has not completed on either kit |
+| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); run 7 built the trees of both kits (setup +87 ps and +0.14 ns, hold -0.3 ps and +0.03 ns after repair, placement parasitics); global routing has no overflow on either kit, and detailed routing was stopped unfinished (run 8) |
 | Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | scan flush passes on both placed databases (chains of 496 to 497 and 42 flops); targets pass on the run 7 databases except ASAP7 skew at SS |
 | Full sign-off | not run; every open check is listed in `signoff/pending` |
 
