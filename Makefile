@@ -1,7 +1,7 @@
 KITS := asap7 sg13g2
 LANE_COUNTS := 1 2 3
 
-.PHONY: test lock elaborate bench lanes
+.PHONY: test lock elaborate bench lanes signoff power-sources
 
 test:
 	sh scripts/test.sh
@@ -19,6 +19,15 @@ bench:
 # testbench at LANES = 1 and 3
 lanes:
 	sh tests/run_lanes.sh
+
+# every level from the RTL to GDS, then sign-off and the project's own checks
+signoff:
+	sh scripts/signoff.sh
+
+# crossings of the chip's straps with the top straps, for the power analysis
+power-sources:
+	FLOW_KIT=$(KIT) CHECK_DB=build/$(KIT)/final/frec.odb SOURCES_FILE=signoff/frec_$(KIT).sources.toml \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/power_sources.tcl
 
 # synthesis, floorplan, power grid, scan and placement stages
 include flow.mk

@@ -1,14 +1,17 @@
-.PHONY: cts route final
+.PHONY: cts route eco final
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/frec.gds
 
 $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/cts.tcl)
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
-$(BUILD)/keys/final: $(BUILD)/keys/route FORCE
+$(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl)
+$(BUILD)/keys/final: $(BUILD)/keys/eco FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
 
 # clock tree, routing and stream out
@@ -18,7 +21,14 @@ $(BUILD)/cts.odb: $(BUILD)/keys/cts $(BUILD)/placed.odb
 $(BUILD)/routed.odb: $(BUILD)/keys/route $(BUILD)/cts.odb
 	$(FLOW_ENV) FLOW_INPUT=cts.odb $(OPENROAD) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail $(BUILD)/logs/route.log; exit 1)
 
+# last repairs on the routed database
+# The routed database is extracted in a session of its own, because extraction drops the
+# router's patches from the database in memory.
+$(BUILD)/eco.odb: $(BUILD)/keys/eco $(BUILD)/routed.odb
+	$(FLOW_ENV) FLOW_INPUT=routed.odb SPEF_OUTPUT=routed.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 || (tail $(BUILD)/logs/extract.log; exit 1)
+	$(FLOW_ENV) FLOW_INPUT=routed.odb $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail $(BUILD)/logs/eco.log; exit 1)
+
 # The database, DEF, netlist and GDS come from one run, so the GDS stands for all of them.
-$(BUILD)/final/frec.gds: $(BUILD)/keys/final $(BUILD)/routed.odb
+$(BUILD)/final/frec.gds: $(BUILD)/keys/final $(BUILD)/eco.odb
 	rm -rf $(BUILD)/final
-	$(FLOW_ENV) FLOW_INPUT=routed.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || (tail $(BUILD)/logs/final.log; exit 1)
+	$(FLOW_ENV) FLOW_INPUT=eco.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || (tail $(BUILD)/logs/final.log; exit 1)

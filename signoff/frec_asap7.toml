@@ -1,4 +1,4 @@
-include = "signoff/frec_asap7.limits.toml"
+include = ["signoff/frec_asap7.limits.toml", "signoff/frec_asap7.sources.toml"]
 design = "designs/frec_asap7.json"
 
 [files]

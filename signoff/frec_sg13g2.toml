@@ -1,4 +1,4 @@
-include = "signoff/frec_sg13g2.limits.toml"
+include = ["signoff/frec_sg13g2.limits.toml", "signoff/frec_sg13g2.sources.toml"]
 design = "designs/frec_sg13g2.json"
 
 [files]

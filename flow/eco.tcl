@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] $kit backend.tcl]
+
+file mkdir $build/reports
+
+# timing from extracted parasitics
+set scan_en_free 0
+set ::clock_tree_built 1
+read_sdc constraints/$kit/func.sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/routed.spef
+}
+
+# Hold is judged with scan_en free, so that the shift paths count as well.
+proc worst_slacks {} {
+    set setup [sta::worst_slack -max]
+    unset_case_analysis [get_ports scan_en]
+    set hold [sta::worst_slack -min]
+    set_case_analysis 0 [get_ports scan_en]
+    return [list $setup $hold]
+}
+lassign [worst_slacks] setup hold
+puts [format "routed: worst setup slack %.4g, worst hold slack %.4g" $setup $hold]
+
+# repair round
+# Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
+# stays, and the router completes the changed nets.
+if {$setup < 0 || $hold < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    check_placement
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] ||
+                [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $changed] cells added or changed, [dict size $nets] nets rerouted"
+
+    global_route -end_incremental
+    filler_placement $fill_cells
+    check_placement
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    if {$antenna_diode ne ""} {
+        check_antennas -report_file $build/reports/eco_antennas.rpt
+    }
+
+    estimate_parasitics -global_routing
+    lassign [worst_slacks] setup hold
+    puts [format "after eco, changed nets from global routes: worst setup slack %.4g, worst hold slack %.4g" \
+        $setup $hold]
+} else {
+    puts "eco: no violation, the routed database is kept as it is"
+}
+
+report_worst_slack -max
+report_tns
+report_design_area
+write_db $build/eco.odb
