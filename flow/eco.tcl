@@ -25,10 +25,28 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup hold
 puts [format "routed: worst setup slack %.4g, worst hold slack %.4g" $setup $hold]
 
+# port buffers
+# buffer_ports skipped test_mode, since case analysis holds it, so it reached every clock gate
+# straight from its pin. It gets its buffer here, and repair_design builds the fanout tree below
+# it while the case analysis is lifted.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [$bterm getName] in {clk cfg_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1
+            || ![[[sta::find_instance [[[lindex $loads 0] getInst] getName]] liberty_cell] is_buffer]} {
+        lappend unbuffered $bterm
+    }
+}
+puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
+
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || [llength $unbuffered]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -36,6 +54,19 @@ if {$setup < 0 || $hold < 0} {
 
     remove_fillers
     global_route -start_incremental
+    foreach bterm $unbuffered {
+        set name [$bterm getName]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        unset_case_analysis [get_ports $name]
+        insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${name}_buffer -location \
+            [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    }
+    if {[llength $unbuffered]} {
+        repair_design
+        read_sdc constraints/$kit/func.sdc
+        set_propagated_clock [all_clocks]
+    }
     if {$setup < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }

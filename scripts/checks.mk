@@ -5,7 +5,7 @@ CHECKS_BUILD = build/checks/$(KIT)
 CHECKS_ENV = FLOW_KIT=$(KIT) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) TMPDIR=/tmp
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: scan-flush scan-flush-case targets targets-case
+.PHONY: scan-flush scan-flush-case targets targets-case ir-half ir-half-case
 
 # scan shift through every chain
 scan-flush:
@@ -39,3 +39,11 @@ ifeq ($(KIT),asap7)
 	    test $$? -eq 1 && grep -q "^FAIL slvt_share" $(CHECKS_BUILD)/targets_slvt.log && \
 	    echo "all-SLVT case: the SLVT share failed as expected"
 endif
+
+# static drop within half of the limit, read from the full sign-off run
+ir-half:
+	python3 scripts/ir_half.py signoff/frec_$(KIT).limits.toml build/signoff/frec_$(KIT)/report.json
+
+# A drop of 1.4% must fail against the 1% share on ASAP7.
+ir-half-case:
+	! python3 scripts/ir_half.py signoff/frec_asap7.limits.toml tests/cases/ir_half_over.json

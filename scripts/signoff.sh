@@ -31,6 +31,7 @@ for kit in $kits; do
   run signoff-$kit signoff run signoff/frec_$kit.toml
   grep "^SIGNOFF" build/release/signoff-$kit.log
 
+  run ir-half-$kit make ir-half KIT=$kit
   run scan-flush-$kit make scan-flush KIT=$kit CHECK_DB=$final/frec.odb
   run targets-$kit make targets KIT=$kit CHECK_DB=$final/frec.odb CHECK_SPEF=build/signoff/frec_$kit/parasitics
   run xcheck-$kit sh scripts/xcheck.sh $kit $final/frec.v

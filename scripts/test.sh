@@ -22,6 +22,7 @@ for kit in asap7 sg13g2; do
 done
 
 run lock signoff lock
+run ir-half-case make ir-half-case
 for kit in asap7 sg13g2; do
   run validate-$kit signoff validate signoff/frec_$kit.toml
   for lanes in 1 2 3; do
