@@ -25,6 +25,33 @@ proc worst_slacks {} {
 lassign [worst_slacks] setup hold
 puts [format "routed: worst setup slack %.4g, worst hold slack %.4g" $setup $hold]
 
+# dead logic
+# The prefix adders keep every generate and propagate term of every level, and the terms that no
+# later level reads drive nothing. Cells whose outputs drive nothing are removed, and then their
+# drivers in turn. The tree builder's dummy loads (clkload) stay, because they balance the tree.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set dead {}
+foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]] && [drives_nothing $inst]} {
+        lappend dead $inst
+    }
+}
+puts "cells that drive nothing: [llength $dead]"
+
 # port buffers
 # buffer_ports skipped test_mode, since case analysis holds it, so it reached every clock gate
 # straight from its pin. It gets its buffer here, and repair_design builds the fanout tree below
@@ -46,7 +73,7 @@ puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0 || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -54,6 +81,43 @@ if {$setup < 0 || $hold < 0 || [llength $unbuffered]} {
 
     remove_fillers
     global_route -start_incremental
+
+    set swept_nets [dict create]
+    set removed 0
+    while {[llength $dead]} {
+        set drivers {}
+        foreach inst $dead {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+                    continue
+                }
+                dict set swept_nets [$net getName] {}
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend drivers [$other getInst]
+                    }
+                }
+            }
+        }
+        foreach inst $dead {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        set dead {}
+        foreach inst [lsort -unique $drivers] {
+            if {![string match clkload* [$inst getName]] && [drives_nothing $inst]} {
+                lappend dead $inst
+            }
+        }
+    }
+    puts "dead logic: $removed cells removed"
     foreach bterm $unbuffered {
         set name [$bterm getName]
         set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -91,6 +155,17 @@ if {$setup < 0 || $hold < 0 || [llength $unbuffered]} {
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set nets [$net getName] $net
             }
+        }
+    }
+    foreach name [dict keys $swept_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        } else {
+            dict set nets $name $net
         }
     }
     foreach net [dict values $nets] {

@@ -7,8 +7,23 @@ file mkdir $final
 # database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
 write_db $final/frec.odb
+
+# The edge keep-out is for the router alone, so it stays out of the DEF and the GDS.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 write_def $final/frec.def
-write_verilog $final/frec.v
+
+# Taps, fill and decaps have no signal pin, so the netlist leaves them out.
+set physical_only {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set signal_pins [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}]
+    if {![llength $signal_pins]} {
+        dict set physical_only [$master getName] {}
+    }
+}
+write_verilog -remove_cells [dict keys $physical_only] $final/frec.v
 
 # GDS
 # KLayout reads the LEF paths of the technology file relative to the DEF's folder, so the file

@@ -1,0 +1,151 @@
+set kit $::env(ROW_KIT)
+source flow/$kit/kit.tcl
+set views $::env(ROW_VIEWS)
+set netlist $::env(ROW_NETLIST)
+set spef $::env(ROW_SPEF)
+set row tests/frec_row3.v
+set logs $::env(ROW_LOGS)
+set case [expr {[info exists ::env(ROW_CASE)] ? $::env(ROW_CASE) : ""}]
+
+# corners, clock and the agreement limit of 5% of the period
+set corner_names [dict get {
+    asap7 {SS slow SS TT typical TT FF fast FF}
+    sg13g2 {slow slow slow_1p08V_125C typical typical typ_1p20V_25C fast fast fast_1p32V_m40C}
+} $kit]
+lassign [dict get {asap7 {943 28.3 8 ps} sg13g2 {5.714 0.1714 0.05 ns}} $kit] period setup_uncertainty hold_uncertainty unit
+set limit [expr {0.05 * $period}]
+
+# exchange nets of the row, by direction across each boundary
+set exchanges {
+    west_to_mid {west_to_mid_amp* west_to_mid_valid}
+    mid_to_west {mid_to_west_amp* mid_to_west_valid}
+    mid_to_east {mid_to_east_amp* mid_to_east_valid}
+    east_to_mid {east_to_mid_amp* east_to_mid_valid}
+}
+
+# one corner and one method in a session of its own
+if {[info exists ::env(ROW_CORNER)]} {
+    set corner $::env(ROW_CORNER)
+    set method $::env(ROW_METHOD)
+    foreach {name kind tag} $corner_names {
+        if {$name eq $corner} {
+            break
+        }
+    }
+    set slow_tag [lindex $corner_names 2]
+    switch $kind {
+        slow {set corner_libraries $libraries(slow)}
+        fast {set corner_libraries $libraries(fast)}
+        typical {set corner_libraries [string map [list _$slow_tag _$tag] $libraries(slow)]}
+    }
+
+    if {$method eq "liberty"} {
+        read_liberty $views/frec_$corner.lib
+        read_verilog $row
+        link_design frec_row3
+    } else {
+        foreach library $corner_libraries {
+            read_liberty $library
+        }
+        read_verilog $netlist
+        read_verilog $row
+        link_design frec_row3
+        foreach instance {u_west u_mid u_east} {
+            read_spef -path $instance $spef
+        }
+    }
+    if {$case ne ""} {
+        source $case
+    }
+
+    # row clock
+    # The chip's trunk gives every instance the same insertion, so the row clock is ideal at its
+    # port and undriven, as in the views. Inside the instances the trees are propagated.
+    create_clock -name clk -period $period [get_ports clk]
+    create_clock -name cfg_clk -period [expr {$unit eq "ps" ? 20000 : 20}] [get_ports cfg_clk]
+    set_clock_groups -asynchronous -group clk -group cfg_clk
+    set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+    set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports {*_scan_en *_test_mode}]
+
+    # on-chip variation
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
+
+    foreach {exchange patterns} $exchanges {
+        set nets [get_nets $patterns]
+        foreach {check side} {setup max hold min} {
+            set ends [find_timing_paths -through $nets -path_delay $side -group_path_count 1000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint]
+            if {![llength $ends]} {
+                puts "exchange $exchange $check none"
+                continue
+            }
+            set worst {}
+            foreach end $ends {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set worst_end $end
+                }
+            }
+            puts [format "exchange %s %s %.4f %d" $exchange $check $worst [llength $ends]]
+            report_checks -through $nets -path_delay $side -format full_clock_expanded
+        }
+    }
+    exit 0
+}
+
+# every corner, each method in its own session
+file mkdir $logs
+set failures 0
+proc result {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+
+foreach {corner kind tag} $corner_names {
+    foreach method {liberty flat} {
+        set log $logs/row_${corner}_$method.log
+        set status [catch {exec env ROW_CORNER=$corner ROW_METHOD=$method sta -no_init -no_splash -exit \
+            -threads 4 [info script] >& $log} message]
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set slacks($method) [dict create]
+        foreach {line exchange check slack count} [regexp -all -inline -line \
+            {^exchange (\S+) (setup|hold) (\S+) (\d+)$} $text] {
+            dict set slacks($method) $exchange,$check $slack
+        }
+        if {$status} {
+            result 0 "$corner $method: the session failed, see $log"
+        }
+    }
+
+    foreach exchange [dict keys $exchanges] {
+        foreach check {setup hold} {
+            set key $exchange,$check
+            set label "$corner $exchange $check"
+            if {![dict exists $slacks(liberty) $key] || ![dict exists $slacks(flat) $key]} {
+                result 0 "$label: no exchange path in one of the sessions, see $logs"
+                continue
+            }
+            set model [dict get $slacks(liberty) $key]
+            set flat [dict get $slacks(flat) $key]
+            set difference [expr {abs($model - $flat)}]
+            result [expr {$model > 0 && $flat > 0 && $difference <= $limit}] \
+                [format "%s: slack %.3f from the views, %.3f flat, %s; difference %.3f against %.3f" \
+                    $label $model $flat $unit $difference $limit]
+        }
+    }
+}
+
+puts "row check: $failures failed"
+exit [expr {$failures > 0}]
