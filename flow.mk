@@ -117,3 +117,4 @@ picture: $(BUILD)/placed.odb
 
 # clock tree, routing and stream out
 include flow/backend.mk
+include flow/views.mk

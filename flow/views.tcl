@@ -1,17 +1,10 @@
 set kit $::env(FLOW_KIT)
-set build $::env(FLOW_BUILD)
 source [file join [file dirname [info script]] $kit kit.tcl]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-set database [setting VIEWS_DB $build/final/frec.odb]
-set spef [setting VIEWS_SPEF $build/final/frec.spef]
-set sdc [setting VIEWS_SDC constraints/$kit/func.sdc]
-set views [setting VIEWS_OUT $build/views]
+set database $::env(VIEWS_DB)
+set spef $::env(VIEWS_SPEF)
+set sdc $::env(VIEWS_SDC)
+set views $::env(VIEWS_OUT)
 set view $::env(VIEWS_VIEW)
 file mkdir $views
 
@@ -87,11 +80,15 @@ foreach library $corner_libraries {
 read_db $database
 
 # constraints without clock drivers
-# write_timing_model keeps the driving cells, so a driver on a clock port would be added to
-# every arc of the model. The clock ports are left undriven and must reach the block with no
-# slew of their own.
+# write_timing_model adds a clock port's driving cell to every arc of the model, so the drivers
+# that the constraints set are given to the other inputs only. The constraints are read
+# unchanged, so the views use the same file as the flow and sign-off.
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+    set ports [lsearch -all -inline -not -regexp [lmap port [lindex $args end] {get_full_name $port}] {^(clk|cfg_clk)$}]
+    set_driving_cell_all {*}[lrange $args 0 end-1] [get_ports $ports]
+}
 set ::clock_tree_built 1
-set ::undriven_clocks 1
 read_sdc $sdc
 foreach clock_port [get_ports {clk cfg_clk}] {
     set slew [get_property $clock_port slew_max_rise]
@@ -103,6 +100,7 @@ foreach clock_port [get_ports {clk cfg_clk}] {
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# exchange paths for the log
 report_clock_latency -clocks clk
 report_checks -through [get_ports {west_* east_*}] -path_delay max -group_path_count 4 -format end
 report_checks -through [get_ports {west_* east_*}] -path_delay min -group_path_count 4 -format end

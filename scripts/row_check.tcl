@@ -15,12 +15,12 @@ set corner_names [dict get {
 lassign [dict get {asap7 {943 28.3 8 ps} sg13g2 {5.714 0.1714 0.05 ns}} $kit] period setup_uncertainty hold_uncertainty unit
 set limit [expr {0.05 * $period}]
 
-# exchange nets of the row, by direction across each boundary
+# receiving pins of each exchange, by direction across each boundary
 set exchanges {
-    west_to_mid {west_to_mid_amp* west_to_mid_valid}
-    mid_to_west {mid_to_west_amp* mid_to_west_valid}
-    mid_to_east {mid_to_east_amp* mid_to_east_valid}
-    east_to_mid {east_to_mid_amp* east_to_mid_valid}
+    west_to_mid {u_mid/west_in_*}
+    mid_to_west {u_west/east_in_*}
+    mid_to_east {u_east/west_in_*}
+    east_to_mid {u_mid/east_in_*}
 }
 
 # one corner and one method in a session of its own
@@ -39,8 +39,13 @@ if {[info exists ::env(ROW_CORNER)]} {
         typical {set corner_libraries [string map [list _$slow_tag _$tag] $libraries(slow)]}
     }
 
+    set view $views/frec_$corner.lib
+    if {$case ne ""} {
+        source $case
+    }
+
     if {$method eq "liberty"} {
-        read_liberty $views/frec_$corner.lib
+        read_liberty $view
         read_verilog $row
         link_design frec_row3
     } else {
@@ -54,16 +59,11 @@ if {[info exists ::env(ROW_CORNER)]} {
             read_spef -path $instance $spef
         }
     }
-    if {$case ne ""} {
-        source $case
-    }
 
     # row clock
     # The chip's trunk gives every instance the same insertion, so the row clock is ideal at its
     # port and undriven, as in the views. Inside the instances the trees are propagated.
     create_clock -name clk -period $period [get_ports clk]
-    create_clock -name cfg_clk -period [expr {$unit eq "ps" ? 20000 : 20}] [get_ports cfg_clk]
-    set_clock_groups -asynchronous -group clk -group cfg_clk
     set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
     set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
     set_propagated_clock [all_clocks]
@@ -75,25 +75,29 @@ if {[info exists ::env(ROW_CORNER)]} {
     set_timing_derate -early -net_delay 0.95
     set_timing_derate -late -net_delay 1.05
 
+    # worst slack of each exchange, with a timed path through every receiving pin
     foreach {exchange patterns} $exchanges {
-        set nets [get_nets $patterns]
+        set pins [get_pins $patterns]
         foreach {check side} {setup max hold min} {
-            set ends [find_timing_paths -through $nets -path_delay $side -group_path_count 1000 \
-                -endpoint_path_count 1 -unique_paths_to_endpoint]
-            if {![llength $ends]} {
-                puts "exchange $exchange $check none"
-                continue
-            }
             set worst {}
-            foreach end $ends {
-                set slack [get_property $end slack]
+            set untimed {}
+            foreach pin $pins {
+                set ends [find_timing_paths -through $pin -path_delay $side]
+                if {![llength $ends]} {
+                    lappend untimed [get_full_name $pin]
+                    continue
+                }
+                set slack [get_property [lindex $ends 0] slack]
                 if {$worst eq "" || $slack < $worst} {
                     set worst $slack
-                    set worst_end $end
                 }
             }
-            puts [format "exchange %s %s %.4f %d" $exchange $check $worst [llength $ends]]
-            report_checks -through $nets -path_delay $side -format full_clock_expanded
+            if {![llength $pins] || [llength $untimed]} {
+                puts "exchange $exchange $check untimed [llength $pins] pins, none through: $untimed"
+                continue
+            }
+            puts [format "exchange %s %s %.4f %d" $exchange $check $worst [llength $pins]]
+            report_checks -through $pins -path_delay $side -format full_clock_expanded
         }
     }
     exit 0
@@ -141,8 +145,8 @@ foreach {corner kind tag} $corner_names {
             set flat [dict get $slacks(flat) $key]
             set difference [expr {abs($model - $flat)}]
             result [expr {$model > 0 && $flat > 0 && $difference <= $limit}] \
-                [format "%s: slack %.3f from the views, %.3f flat, %s; difference %.3f against %.3f" \
-                    $label $model $flat $unit $difference $limit]
+                [format "%s: slack %.3f %s from the views, %.3f flat, difference %.3f against %.3f" \
+                    $label $model $unit $flat $difference $limit]
         }
     }
 }
