@@ -6,12 +6,13 @@ file mkdir $final
 
 # database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
-write_db $final/frec.odb
-
-# The edge keep-out is for the router alone, so it stays out of the DEF and the GDS.
+# The edge keep-out guides the router alone, and the route stage checks that no signal wire
+# entered it. It is left out of the database, DEF and GDS. Checked against it, each west and east
+# pin wire would show as an end-of-line keep-out marker at the die edge.
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
+write_db $final/frec.odb
 write_def $final/frec.def
 
 # Taps, fill and decaps have no signal pin, so the netlist leaves them out.
