@@ -8,7 +8,7 @@ VIEWS_OUT ?= $(BUILD)/views
 VIEW_CORNERS_asap7 := SS TT FF
 VIEW_CORNERS_sg13g2 := slow typical fast
 VIEW_CORNERS := $(VIEW_CORNERS_$(KIT))
-LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/frec_$(corner).lib)
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/frec_$(corner).lib $(VIEWS_OUT)/frec_$(corner)_early.lib)
 
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_OUT)
 ROW_ENV = ROW_KIT=$(KIT) ROW_VIEWS=$(VIEWS_OUT) ROW_NETLIST=$(VIEWS_NETLIST) ROW_SPEF=$(VIEWS_SPEF) TMPDIR=/tmp
@@ -39,6 +39,10 @@ $(VIEWS_OUT)/frec.lef: $(VIEWS_OUT)/keys/lef
 $(VIEWS_OUT)/frec_%.lib: $(VIEWS_OUT)/keys/%
 	mkdir -p $(VIEWS_OUT)/logs
 	$(VIEWS_ENV) VIEWS_VIEW=$* $(OPENROAD) flow/views.tcl > $(VIEWS_OUT)/logs/$*.log 2>&1 || (tail $(VIEWS_OUT)/logs/$*.log; exit 1)
+
+# the early view comes from the same session
+$(VIEWS_OUT)/frec_%_early.lib: $(VIEWS_OUT)/frec_%.lib
+	test -f $@
 
 # three-instance row, from the views against flat timing
 row-check: views $(VIEWS_NETLIST)

@@ -100,9 +100,135 @@ foreach clock_port [get_ports {clk cfg_clk}] {
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# nominal model
+# write_timing_model leaves the port loads out only if nothing has been timed before it. After a
+# timing report its clock-to-output arcs kept the 4 fF exchange load (6.6 ps at SS), so it is
+# written first.
+set nominal_view $views/frec_${view}_nominal.lib
+write_timing_model -library_name frec_$view -cell_name frec $nominal_view
+
 # exchange paths for the log
 report_clock_latency -clocks clk
 report_checks -through [get_ports {west_* east_*}] -path_delay max -group_path_count 4 -format end
 report_checks -through [get_ports {west_* east_*}] -path_delay min -group_path_count 4 -format end
 
-write_timing_model -library_name frec_$view -cell_name frec $views/frec_$view.lib
+# on-chip variation in the views
+# The model is timed without derates, and its clock-to-output arcs take the latest path. Each
+# arc is moved by what the derates and the early path change at the block's own load. The view
+# gets late clock-to-output and the early view early clock-to-output, read with read_liberty -min.
+# Both get checks with a late capture clock and early data, as flat timing has them, so the
+# views must not be derated again.
+set channel [open $nominal_view]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+file delete $nominal_view
+
+# arcs of the model, one key a line
+# With undriven clocks and fixed loads every table of the model is a scalar, which is what the
+# shift below rewrites.
+foreach line $lines {
+    if {[regexp {^\s*values\(} $line] && ![regexp {^\s*values\("[^"]*"\);} $line]} {
+        puts stderr "views: a table of the model is not a scalar: [string trim $line]"
+        exit 1
+    }
+}
+set keys {}
+set pin ""
+set clock ""
+set type ""
+set table ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set type ""
+        set table ""
+    }
+    regexp {^\s*related_pin : "([^"]+)"} $line -> clock
+    regexp {^\s*timing_type : (\S+);} $line -> type
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+    set key ""
+    if {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+        set key [list $pin $clock output [string range $table 5 end]]
+    } elseif {$type in {hold_rising setup_rising} && $table in {rise_constraint fall_constraint}} {
+        set key [list $pin $clock [string range $type 0 end-7] [string range $table 0 3]]
+    }
+    lappend keys $key
+}
+
+set_load 0 [all_outputs]
+foreach port [concat [all_inputs] [all_outputs]] {
+    set ports([get_full_name $port]) $port
+}
+
+proc arc_times {keys} {
+    global ports
+    set times {}
+    foreach key [lsort -unique $keys] {
+        if {$key eq ""} {
+            continue
+        }
+        lassign $key pin clock kind rf
+        if {$kind eq "output"} {
+            foreach side {min max} {
+                set ends [find_timing_paths -from [get_clocks $clock] -${rf}_to $ports($pin) -path_delay $side]
+                if {[llength $ends]} {
+                    set point [lindex [get_property [lindex $ends 0] points] end]
+                    dict set times [list {*}$key $side] [get_property $point arrival]
+                }
+            }
+        } else {
+            # The input delays follow a register's clock latency, which the derates move too, so
+            # the port's own arrival is taken out.
+            set side [expr {$kind eq "hold" ? "min" : "max"}]
+            set ends [find_timing_paths -${rf}_from $ports($pin) -to [get_clocks $clock] -path_delay $side]
+            if {[llength $ends]} {
+                set start [lindex [get_property [lindex $ends 0] points] 0]
+                if {[get_full_name [get_property $start pin]] ne $pin} {
+                    puts stderr "views: the path for the arc $key does not start at $pin"
+                    exit 1
+                }
+                set arrival [get_property $start arrival]
+                set slack [get_property [lindex $ends 0] slack]
+                dict set times $key [expr {$kind eq "hold" ? $slack - $arrival : $slack + $arrival}]
+            }
+        }
+    }
+    return $times
+}
+# clk and cfg_clk have no common period, which every query would repeat
+suppress_message STA 1010
+set derated [arc_times $keys]
+unset_timing_derate
+set nominal [arc_times $keys]
+unsuppress_message STA 1010
+
+# late and early views
+foreach {kind name} [list late frec_$view early frec_${view}_early] {
+    set written {}
+    foreach line $lines key $keys {
+        if {$kind eq "early"} {
+            regsub {^library \(frec_\S+\)} $line "library ($name)" line
+        }
+        if {$key ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+            if {[lindex $key 2] eq "output"} {
+                set late_key [list {*}$key max]
+                set shifted_key [list {*}$key [expr {$kind eq "late" ? "max" : "min"}]]
+            } else {
+                set shifted_key $key
+                set late_key $key
+            }
+            if {![dict exists $derated $shifted_key] || ![dict exists $nominal $late_key]} {
+                puts stderr "views: no path for the arc $key"
+                exit 1
+            }
+            set shift [expr {[dict get $derated $shifted_key] - [dict get $nominal $late_key]}]
+            if {[lindex $key 2] ne "output"} {
+                set shift [expr {-$shift}]
+            }
+            set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+        }
+        lappend written $line
+    }
+    set channel [open $views/$name.lib w]
+    puts $channel [join $written \n]
+    close $channel
+}

@@ -40,12 +40,14 @@ if {[info exists ::env(ROW_CORNER)]} {
     }
 
     set view $views/frec_$corner.lib
+    set early_view $views/frec_${corner}_early.lib
     if {$case ne ""} {
         source $case
     }
 
     if {$method eq "liberty"} {
-        read_liberty $view
+        read_liberty -max $view
+        read_liberty -min $early_view
         read_verilog $row
         link_design frec_row3
     } else {
@@ -58,6 +60,64 @@ if {[info exists ::env(ROW_CORNER)]} {
         foreach instance {u_west u_mid u_east} {
             read_spef -path $instance $spef
         }
+
+        # row clock nets
+        # read_spef -path leaves each instance's clock net without parasitics, because the row's
+        # port drives it. The nets are joined at the port in a SPEF of the row instead.
+        set channel [open $spef]
+        set text [read $channel]
+        close $channel
+        if {[string first "\n*NAME_MAP" $text] >= 0} {
+            puts stderr "row: $spef has a name map"
+            exit 1
+        }
+        set row_spef [string range $text 0 [string first "\n*PORTS" $text]]
+        regsub {\*DESIGN "[^"]*"} $row_spef {*DESIGN "frec_row3"} row_spef
+        append row_spef "*PORTS\nclk I\ncfg_clk I\n"
+        foreach port {clk cfg_clk} {
+            set start [string first "\n*D_NET $port " $text]
+            set end [string first "\n*END" $text [expr {$start + 1}]]
+            if {$start < 0 || $end < 0} {
+                puts stderr "row: no net $port in $spef"
+                exit 1
+            }
+            set net_lines [split [string range $text [expr {$start + 1}] [expr {$end - 1}]] \n]
+            set connections {}
+            set capacitances {}
+            set resistances {}
+            foreach instance {u_west u_mid u_east} offset {1000000 2000000 3000000} {
+                set section ""
+                foreach line [lrange $net_lines 1 end] {
+                    if {[regexp {^\*(CONN|CAP|RES)} $line -> section] || [string trim $line] eq ""} {
+                        continue
+                    }
+                    set fields [regexp -all -inline {\S+} $line]
+                    if {[lindex $fields 0] eq "*P"} {
+                        continue
+                    }
+                    set renamed {}
+                    foreach field $fields {
+                        if {[regexp "^$port:(\\d+)\$" $field -> number]} {
+                            set field $port:[expr {$offset + $number}]
+                        } elseif {$field ne $port && [string first : $field] > 0} {
+                            set field $instance/$field
+                        }
+                        lappend renamed $field
+                    }
+                    switch $section {
+                        CONN {lappend connections [join $renamed]}
+                        CAP {lappend capacitances "[expr {[llength $capacitances] + 1}] [lindex $renamed 1] [lindex $renamed end]"}
+                        RES {lappend resistances "[expr {[llength $resistances] + 1}] [join [lrange $renamed 1 end]]"}
+                    }
+                }
+            }
+            append row_spef "\n*D_NET $port [expr {3 * [lindex $net_lines 0 2]}]\n*CONN\n*P $port I\n"
+            append row_spef [join $connections \n] "\n*CAP\n" [join $capacitances \n] "\n*RES\n" [join $resistances \n] "\n*END\n"
+        }
+        set channel [open $logs/row_${corner}_clock.spef w]
+        puts -nonewline $channel $row_spef
+        close $channel
+        read_spef $logs/row_${corner}_clock.spef
     }
 
     # row clock
@@ -70,10 +130,13 @@ if {[info exists ::env(ROW_CORNER)]} {
     set_case_analysis 0 [get_ports {*_scan_en *_test_mode}]
 
     # on-chip variation
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -late -cell_delay 1.05
-    set_timing_derate -early -net_delay 0.95
-    set_timing_derate -late -net_delay 1.05
+    # The views carry the block's derates, so only flat timing is derated here.
+    if {$method eq "flat"} {
+        set_timing_derate -early -cell_delay 0.95
+        set_timing_derate -late -cell_delay 1.05
+        set_timing_derate -early -net_delay 0.95
+        set_timing_derate -late -net_delay 1.05
+    }
 
     # worst slack of each exchange, with a timed path through every receiving pin
     foreach {exchange patterns} $exchanges {
