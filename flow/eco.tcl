@@ -179,8 +179,16 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
     filler_placement $fill_cells
     check_placement
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+    detailed_route {*}$route_options
     if {$antenna_diode ne ""} {
+        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+            remove_fillers
+            repair_antennas $antenna_diode
+            filler_placement $fill_cells
+            global_connect
+            detailed_route {*}$route_options
+        }
         check_antennas -report_file $build/reports/eco_antennas.rpt
     }
 

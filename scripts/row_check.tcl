@@ -67,15 +67,30 @@ if {[info exists ::env(ROW_CORNER)]} {
         set channel [open $spef]
         set text [read $channel]
         close $channel
-        if {[string first "\n*NAME_MAP" $text] >= 0} {
-            puts stderr "row: $spef has a name map"
-            exit 1
+        set names [dict create]
+        set map_start [string first "\n*NAME_MAP" $text]
+        if {$map_start >= 0} {
+            set map_end [string first "\n\n" $text [expr {$map_start + 1}]]
+            foreach line [lrange [split [string range $text $map_start $map_end] \n] 2 end] {
+                if {[regexp {^\*(\d+) (\S+)$} $line -> number name]} {
+                    dict set names $number $name
+                }
+            }
         }
         set row_spef [string range $text 0 [string first "\n*PORTS" $text]]
+        if {$map_start >= 0} {
+            set row_spef [string range $text 0 $map_start]
+        }
         regsub {\*DESIGN "[^"]*"} $row_spef {*DESIGN "frec_row3"} row_spef
         append row_spef "*PORTS\nclk I\ncfg_clk I\n"
         foreach port {clk cfg_clk} {
-            set start [string first "\n*D_NET $port " $text]
+            set net_name $port
+            dict for {number name} $names {
+                if {$name eq $port} {
+                    set net_name *$number
+                }
+            }
+            set start [string first "\n*D_NET $net_name " $text]
             set end [string first "\n*END" $text [expr {$start + 1}]]
             if {$start < 0 || $end < 0} {
                 puts stderr "row: no net $port in $spef"
@@ -97,6 +112,9 @@ if {[info exists ::env(ROW_CORNER)]} {
                     }
                     set renamed {}
                     foreach field $fields {
+                        if {[regexp {^\*(\d+)(.*)$} $field -> number rest] && [dict exists $names $number]} {
+                            set field [dict get $names $number]$rest
+                        }
                         if {[regexp "^$port:(\\d+)\$" $field -> number]} {
                             set field $port:[expr {$offset + $number}]
                         } elseif {$field ne $port && [string first : $field] > 0} {
