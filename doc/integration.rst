@@ -72,3 +72,30 @@ own top straps of the same net.
 The offsets repeat at the pitch across the whole macro width. A chip whose straps are sparser,
 or offset so that fewer crossings fall on the macro, must show that its own drop plus the
 block's stays within the limit.
+
+Hand-off views
+==============
+
+``make views KIT=asap7`` (or ``KIT=sg13g2``) writes the LEF abstract and the Liberty models of
+the routed block under ``build/KIT/views/``. The netlist, DEF, GDS and SPEF come from the final
+stage under ``build/KIT/final/``, and the constraints by mode are ``constraints/KIT/func.sdc``
+and ``constraints/KIT/shift.sdc``.
+
+.. table:: Liberty models
+
+   ======  ==========================  ==============================
+   Kit     Corner                      Files
+   ======  ==========================  ==============================
+   ASAP7   SS, TT, FF                  ``frec_SS.lib``, ``frec_SS_early.lib``, and so on
+   IHP     slow, typical, fast         ``frec_slow.lib``, ``frec_slow_early.lib``, and so on
+   ======  ==========================  ==============================
+
+Each corner is written in a session that loads only that corner, with the clock ports
+undriven, so the chip's own clock driver is not counted twice. The models already carry the
+block's 5% on-chip variation. The late model has the latest clock-to-output arcs and is read
+with ``read_liberty -max``. The early model has the earliest and is read with
+``read_liberty -min``. Their setup and hold checks assume a late capture clock and early data.
+The chip must not derate the FREC arcs again.
+
+The supply pins of the abstract are the top straps alone (M6 on ASAP7, Metal5 on IHP), where
+the chip's straps connect.
