@@ -10,7 +10,7 @@ $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
 $(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl flow/keep_out.tcl)
 $(BUILD)/keys/final: $(BUILD)/keys/eco FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
 
