@@ -69,7 +69,7 @@ foreach net [$block getNets] {
         }
     }
     if {$driver ne "" && [llength [$net getITerms]] - 1 > $tie_fanout} {
-        lappend tie_nets $net
+        lappend tie_nets [$net getName]
     }
 }
 puts "tie nets over $tie_fanout loads: [llength $tie_nets]"
@@ -155,7 +155,13 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     puts "dead logic: $removed cells removed"
 
     set added_ties 0
-    foreach net $tie_nets {
+    foreach name $tie_nets {
+        # The dead logic may have taken a tie net's loads, and then its tie cell and net.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set tie ""
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -165,6 +171,9 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
                 lassign [$iterm getAvgXY] found x y
                 lappend loads [list $iterm $x $y]
             }
+        }
+        if {$tie eq "" || [llength $loads] <= $tie_fanout} {
+            continue
         }
         set master [$tie getMaster]
         set groups {}
