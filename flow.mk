@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/$(KIT)/*.sv rtl/*.sv))
 SETTINGS := flow/open.tcl flow/$(KIT)/kit.tcl
 SDC := constraints/$(KIT)/func.sdc
 
-.PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases picture FORCE
+.PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases picture layout-picture FORCE
 
 synth: $(BUILD)/synth/frec.v
 floorplan: $(BUILD)/floorplan.odb
@@ -114,6 +114,15 @@ ci-flow: $(BUILD)/global.odb
 picture: $(BUILD)/placed.odb
 	$(FLOW_ENV) $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	FLOW_BUILD=$(BUILD) FLOW_PICTURE=runs/$(KIT)_placement.png QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture.py
+
+# routed layout picture
+LAYER_COLOURS_asap7 := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+LAYER_COLOURS_sg13g2 := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+ROUTING_LAYERS_asap7 := 20/0 30/0 40/0 50/0 60/0
+ROUTING_LAYERS_sg13g2 := 8/0 10/0 30/0 50/0 67/0
+layout-picture: $(BUILD)/final/frec.gds
+	FLOW_GDS=$< FLOW_PICTURE=runs/$(KIT)_layout.png FLOW_LAYERS=$(LAYER_COLOURS_$(KIT)) FLOW_SHOWN="$(ROUTING_LAYERS_$(KIT))" \
+	    QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py
 
 # clock tree, routing and stream out
 include flow/backend.mk
