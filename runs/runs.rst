@@ -7,7 +7,11 @@ before any hold repair. Run 7 has the built tree, propagated clocks and placemen
 and its hold is read after hold repair. Overflow is the share of global placement tiles over
 capacity at the end of routability-driven placement. Run 8 gives global-route figures, with
 overflow as the global router's, and the router's violation count after its last finished pass
-in the DRC column. No run has a finished route, and the overflow of run 1 was not kept.
+in the DRC column. Run 9 gives the figures of the full sign-off run on the final IHP database
+(DRC as sign-off counts it, hold at the fast corner). Run 10 gives the ASAP7 routed database
+timed from its extraction before the ECO stage, with the router's markers after its last pass,
+all of them end-of-line markers between the west and east pin wires and the edge keep-out
+obstruction. The overflow of run 1 was not kept.
 
 .. table:: Runs
 
@@ -29,9 +33,12 @@ in the DRC column. No run has a finished route, and the overflow of run 1 was no
    7    IHP    prefix adders        cts     +0.14 ns  0          +0.03 ns  --        --                  673,017 um2  43,531
    8    ASAP7  prefix adders        groute  +57 ps    0          +4.9 ps   0         946 after pass 1    --           --
    8    IHP    prefix adders        groute  0.00 ns   --         --        0         8,364 after pass 0  --           --
+   9    IHP    prefix adders        final   -35 ps    -0.04 ns   +45 ps    0         0                   670,613 um2  43,191
+   10   ASAP7  prefix adders        routed  +86.7 ps  0          +1.7 ps   0         152 at the edge     5,468 um2    --
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
-Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f, and
+Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
+runs 9 and 10 from the stage scripts that their records name, and
 the earlier runs from working trees between the first landing and commit 510817a. Run 3 differs
 from run 2 only in the setup repair moves of IHP (no buffering). Run 5 differs from run 4 in
 the fenced lane fronts and the removal of buffer strings after setup repair. ASAP7 cells
@@ -41,4 +48,5 @@ count of run 1 was taken before setup repair, which added 365 buffers.
 Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
 (runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
-``ci_flow.rst`` (the CI flow).
+``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9) and ``route_10_padded.rst``
+(runs 10).

@@ -8,58 +8,69 @@ neighbouring cells, including the edge cells of the abutted instances to the wes
 One SystemVerilog RTL (top `frec`, `LANES` = 2) is hardened on ASAP7 at 1.06 GHz and on
 IHP SG13G2 at 175 MHz.
 
-<img src="runs/asap7_placement.png" width="160" alt="ASAP7 placement">
+<img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-ASAP7 placement of run 6: lane fronts (blue) along the south edge, then tail canceller
-(orange), baseline (green), optimal filter (red) and crosstalk (purple) to the north; register
-port (pink), register block (brown) and weight sets (cyan) in the spine between the lanes.
+Routed IHP layout of run 9 (Metal1 to Metal5; the horizontal Metal5 straps are the supply
+pins).
 
-The design is not signed off. Both kits are placed within the placement target and have a
-first clock tree. Routing (started in run 8), GDS and the full sign-off run are not done yet.
+The design is not signed off. IHP is routed to GDS and has had one full sign-off run (run 9):
+every check passed on its own items except antenna (two nets), electrical (reset pins behind
+one tie cell a module over the slew limit) and setup slack (two endpoints 35 ps short), and the
+ECO stage has since been changed for all three. ASAP7 is routed with the padded clock tree
+(run 10), and its ECO and final stages and full sign-off have not finished.
 
 ## Targets
 
-Figures of placement come from run 6 (`runs/runs.rst`), made from commit 84cd32f
-(`runs/place_6_prefix.rst`); clock-tree figures come from run 7 on the same files
-(`runs/cts_7_tree.rst`). Bench figures come from the `workload` run of the testbench
-at the same commit.
+Figures name their run (`runs/runs.rst`). Runs 6 to 9 were made from the RTL of commit
+84cd32f, which is the frozen RTL. Run 9 (IHP) took the run 7 clock tree through the route
+stage of commit 2212366, the ECO stage of commit 9e1b18a and the final stage of commit
+c09e678. Run 10 (ASAP7) used the clock-tree stage of commit 442f6f6 on the run 6 placement and
+the route stage of commit 2212366. Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (0.943 ns) / 175 MHz (5.714 ns) at the slow corner | placed WNS +121 ps, ideal clocks | placed WNS +0.10 ns, ideal clocks |
-| Placed timing within 5% of the period | -47 ps / -0.29 ns | met | met |
+| Core clock at the slow corner, 5% OCV | 0.943 ns / 5.714 ns | routed, extracted: setup +86.7 ps, hold +1.7 ps before the ECO (run 10) | sign-off: setup -0.035 ns on 2 of 8,529 endpoints, hold +0.045 ns (run 9) |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Placed cells | about 45,000 / 30,000 | 35,505 plus 1,316 taps | 41,834 |
+| Cells | about 45,000 / 30,000 | 38,080 after the tree (run 10) | 43,191 placed (run 9) |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay | 350 ps / 2.7 ns | 322 ps at SS (run 7, placement parasitics) | 2.31 ns at slow (run 7) |
-| Clock skew | 80 ps / 0.6 ns | 94 ps at SS, missed (run 7) | 0.42 ns at slow (run 7) |
-| SLVT share | at most 32% of cells | 0.3% after the clock tree (run 7) | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | not measured | not measured |
-| Row check, exchange slack | within 5% of the period of flat timing | not built | not built |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 325 ps at SS, placement parasitics (run 10) | 2.26 ns at slow (run 9, sign-off parasitics) |
+| Clock skew, every corner | 80 ps / 0.6 ns | 76 ps at SS, 58 ps TT, 53 ps FF, placement parasitics (run 10); 94 ps before padding (run 7) | 0.42, 0.28 and 0.19 ns (run 9) |
+| SLVT share | at most 32% of cells | 0.3% (run 7) | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | not measured | 0.12% (run 9) |
+| Row check, exchange slack | positive, views within 5% of flat | not run on a routed database | passes at every corner, within 17 ps (run 9) |
+| DRC, LVS, routing | clean | not run | clean (run 9) |
 
-The cell counts lie below the planned sizes. `LANES` stays at 2: the first synthesis gave
-about 43,000 cells on both kits at `LANES` = 2, and pipelining the arithmetic into carry-save
-form and prefix adders brought ASAP7 to about 35,500 placed cells. `LANES` = 3 would put IHP
-near 63,000.
-The design is neither padded nor cut to reach a size.
+The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
+`LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
+size.
+
+## RTL freeze
+
+The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change: the terms of
+the prefix adders that no later level reads, kept by their `keep` attribute, are removed as
+dead logic by the ECO stage (1,077 cells on ASAP7, 599 on IHP). The outline at 60% and 58%
+utilization is 74.30 x 119.34 um (8,867 um2) on ASAP7 and 801.6 x 1,285.2 um (1.030 mm2) on
+IHP. Later RTL changes need a reason from a report, a review or a failing test. Coverage is
+100% of lines and branches and runs in CI.
 
 ## Status
 
 | Item | State |
 | --- | --- |
-| Specification, interface, review table, integration notes (`doc/`) | written; review rows R1 to R10 and S1 to S4 each name their run |
+| Specification, interface, review table, integration notes (`doc/`) | written; the integration notes give chip straps, exchange budget and the hand-off views |
 | Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
-| RTL (`rtl/`) | complete for both kits; elaborates at `LANES` = 1, 2 and 3 |
-| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3 (`tests/run_lanes.sh`) |
-| Coverage and mutants | pass on the RTL (sign-off `coverage`, `mutants`) |
-| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits; not yet run on a final netlist |
-| Constraints (`constraints/`) | `func` and `shift` for both kits; the early sign-off passes |
-| Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan swap and stitching, placement with timing repair, for both kits |
-| Floorplan check (`scripts/floorplan_check.tcl`) | passes on both placed databases; its moved-pin case fails as intended |
-| Clock tree, routing, GDS, ECO | stages written (`flow/cts.tcl`, `flow/route.tcl`, `flow/final.tcl`); run 7 built the trees of both kits (setup +87 ps and +0.14 ns, hold -0.3 ps and +0.03 ns after repair, placement parasitics); global routing has no overflow on either kit, and detailed routing was stopped unfinished (run 8) |
-| Scan flush (`scripts/scan_flush.sh`), targets (`scripts/targets.tcl`) | scan flush passes on both placed databases (chains of 496 to 497 and 42 flops); targets pass on the run 7 databases except ASAP7 skew at SS |
-| Full sign-off | not run; every open check is listed in `signoff/pending` |
+| RTL (`rtl/`) | frozen; elaborates at `LANES` = 1, 2 and 3 |
+| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3; on the IHP final netlist too (sign-off `gatesim`, run 9) |
+| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`) |
+| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the IHP final netlist (run 9) |
+| Constraints (`constraints/`) | `func` and `shift` for both kits; sign-off `sdc`, `constrained`, `exceptions` and `crossings` pass on IHP (run 9) |
+| Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan, placement, clock tree (with padding of early branches on ASAP7), routing, ECO, final stream-out, views |
+| ECO stage (`flow/eco.tcl`) | removes dead logic, buffers `test_mode`, splits tie nets, repairs setup and hold from per-corner extraction, reroutes the changed nets and repairs antennas |
+| Hand-off views (`flow/views.tcl`) | LEF abstract and late and early Liberty at each corner, each corner in a session of its own |
+| Row check (`scripts/row_check.tcl`) | passes on IHP run 9; its shifted-output case fails as intended |
+| Scan flush, targets, IR half | pass on IHP run 9 (nine chains, 4,189 flops); ASAP7 open |
+| Full sign-off | IHP run 9 (see above); ASAP7 not run. Open items are in `signoff/pending` |
 
 ## Tools
 
@@ -75,7 +86,12 @@ runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and 
 at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check and
 `signoff run --early`. It takes about 13 minutes on this machine.
 
-The flow runs per kit, for example `make -f flow.mk place KIT=asap7` (also `KIT=sg13g2`).
-Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route` and `final`,
-each writing its database under `build/KIT/`. `make scan-flush KIT=...` and `make targets KIT=...`
-run the project's own checks on a database. A stage is redone when the content of its inputs changes.
+The flow runs per kit, for example `make -f flow.mk final KIT=asap7` (also `KIT=sg13g2`).
+Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route`, `eco` and
+`final`, each writing its database under `build/KIT/`, then `views` for the LEF and Liberty.
+A stage is redone when the content of its inputs changes. `make scan-flush`, `make targets`,
+`make ir-half` and `make row-check` (each with `KIT=...`) run the project's own checks.
+
+`make signoff` builds both levels from the RTL to GDS, writes the power sources, runs
+`signoff run` in full and the project's own checks, and prints a line for each. On this
+machine a level takes several hours, most of it in detailed routing.
