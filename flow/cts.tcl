@@ -26,6 +26,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/$kit/func.sdc
 set_propagated_clock [all_clocks]
+
+# pad early branches
+# The tree builder balances gated against free branches only to about one buffer delay. A
+# subtree whose latest sink is that much ahead of the latest in the tree gets a copy of its
+# driver, and a pad that ends past the latest arrival is taken out again.
+if {[info exists balance_rounds]} {
+    source [file join [file dirname [info script]] balance.tcl]
+    detailed_placement
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

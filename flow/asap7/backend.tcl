@@ -5,6 +5,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 15
 set clock_buffer_distance 40
 
+# clock tree padding
+set balance_rounds 5
+set balance_threshold 22
+set balance_buffer BUFx4_ASAP7_75t_L
+
 # routing
 set route_adjustments {M2 0.5 M3 0.45 M4 0.1 M5 0.1 M6 0.1}
 set antenna_diode {}
