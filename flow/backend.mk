@@ -10,7 +10,7 @@ $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
 $(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl flow/keep_out.tcl)
 $(BUILD)/keys/final: $(BUILD)/keys/eco FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
 
@@ -25,7 +25,7 @@ $(BUILD)/routed.odb: $(BUILD)/keys/route $(BUILD)/cts.odb
 # The routed database is extracted in a session of its own, because extraction drops the
 # router's patches from the database in memory.
 $(BUILD)/eco.odb: $(BUILD)/keys/eco $(BUILD)/routed.odb
-	$(FLOW_ENV) FLOW_INPUT=routed.odb SPEF_OUTPUT=routed.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 || (tail $(BUILD)/logs/extract.log; exit 1)
+	$(FLOW_ENV) FLOW_INPUT=routed.odb SPEF_OUTPUT=routed $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 || (tail $(BUILD)/logs/extract.log; exit 1)
 	$(FLOW_ENV) FLOW_INPUT=routed.odb $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail $(BUILD)/logs/eco.log; exit 1)
 
 # The database, DEF, netlist and GDS come from one run, so the GDS stands for all of them.

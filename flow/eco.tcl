@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/routed.spef
+    read_spef -corner $corner $build/routed_$corner.spef
 }
 
 # Hold is judged with scan_en free, so that the shift paths count as well.
@@ -52,6 +52,28 @@ foreach inst [$block getInsts] {
 }
 puts "cells that drive nothing: [llength $dead]"
 
+# tie cells
+# Synthesis gives each module one tie cell, and on IHP it holds the reset pins of every flop
+# without a reset, up to 500 of them, far beyond the slew and fanout limits. The loads are split
+# by location into groups of at most eight, each with a tie cell of its own at its centre.
+set tie_fanout 8
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne "" && [llength [$net getITerms]] - 1 > $tie_fanout} {
+        lappend tie_nets [$net getName]
+    }
+}
+puts "tie nets over $tie_fanout loads: [llength $tie_nets]"
+
 # port buffers
 # buffer_ports skipped test_mode, since case analysis holds it, so it reached every clock gate
 # straight from its pin. It gets its buffer here, and repair_design builds the fanout tree below
@@ -73,13 +95,26 @@ puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llength $unbuffered]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        }
+    }
 
     remove_fillers
+
+    # The edge keep-out is lifted for the changed nets, and checked on the wires afterwards.
+    # Against the obstruction, the router flags every west and east pin wire at the die edge and
+    # runs all its iterations on those markers.
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
     global_route -start_incremental
 
     set swept_nets [dict create]
@@ -118,6 +153,59 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
         }
     }
     puts "dead logic: $removed cells removed"
+
+    set added_ties 0
+    foreach name $tie_nets {
+        # The dead logic may have taken a tie net's loads, and then its tie cell and net.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set tie ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+                set output [[$iterm getMTerm] getName]
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$tie eq "" || [llength $loads] <= $tie_fanout} {
+            continue
+        }
+        set master [$tie getMaster]
+        set groups {}
+        set columns [expr {int(ceil(sqrt(ceil([llength $loads] / double($tie_fanout)))))}]
+        set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+        set by_x [lsort -integer -index 1 $loads]
+        for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
+            set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
+            for {set first 0} {$first < [llength $column]} {incr first $tie_fanout} {
+                lappend groups [lrange $column $first [expr {$first + $tie_fanout - 1}]]
+            }
+        }
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            set name [$net getName]_tie_$added_ties
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block $name]
+            [$inst findITerm $output] connect $group_net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr added_ties
+        }
+        dict set swept_nets [$net getName] {}
+        odb::dbInst_destroy $tie
+    }
+    puts "tie cells: [llength $tie_nets] nets split over $added_ties tie cells"
     foreach bterm $unbuffered {
         set name [$bterm getName]
         set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -148,13 +236,49 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
             lappend changed $inst
         }
     }
-    set nets [dict create]
+    # The router recomputes pin access beside a new or moved cell, and an old wire into an
+    # unchanged neighbour can then end where no access point is left (DRT-1231 on ASAP7). The
+    # nets of the cells that abut a changed one in its row are rerouted as well.
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box yMin] / $row_height}] $inst
+    }
+    set neighbours {}
     foreach inst $changed {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        for {set offset -1} {$offset <= 1} {incr offset} {
+            if {![dict exists $bins [expr {$row + $offset}]]} {
+                continue
+            }
+            foreach other [dict get $bins [expr {$row + $offset}]] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= [$box xMin] - $row_height && [$other_box xMin] <= [$box xMax] + $row_height
+                        && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                    lappend neighbours $other
+                }
+            }
+        }
+    }
+    puts "eco: [llength [lsort -unique $neighbours]] cells beside the changed ones"
+
+    set nets [dict create]
+    foreach inst [concat $changed $neighbours] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set nets [$net getName] $net
             }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins_before $name]
+                || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
+            dict set swept_nets $name {}
         }
     }
     foreach name [dict keys $swept_nets] {
@@ -191,6 +315,7 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $unbuffered]} {
         }
         check_antennas -report_file $build/reports/eco_antennas.rpt
     }
+    source [file join [file dirname [info script]] keep_out.tcl]
 
     estimate_parasitics -global_routing
     lassign [worst_slacks] setup hold

@@ -2,8 +2,16 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] $kit backend.tcl]
 
 # Extraction drops the router's patches from the database in memory, so this session writes
-# only the SPEF.
+# only the SPEF, one file a corner.
+# The IHP rules are nominal. Sign-off takes their capacitance 12% up at the slow corner and
+# 12% down at the fast one, and so does this stage. ASAP7 has one set for both.
 source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/$::env(SPEF_OUTPUT)
+set applied 1.0
+foreach {corner factor} [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.88}} $kit] {
+    set step [expr {$factor / $applied}]
+    adjust_rc -cc_factor $step -gndc_factor $step
+    set applied $factor
+    write_spef $build/[file rootname $::env(SPEF_OUTPUT)]_$corner.spef
+}

@@ -96,12 +96,16 @@ result outline [expr {abs($ratio / $aspect - 1) <= 0.01}] \
 
 # utilization
 # The outline is sized from the synthesized cell area, which the floorplan keeps as a property.
-# Cells added since (tree, repair, taps) are printed for reference only.
+# Cells added since (tree, repair, taps) are printed for reference only. Fill and decap cells,
+# which have no signal pin, are left out.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match CORE_SPACER [$master getType]] || ([lsearch -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}] < 0 && ![string match *TAP* [$master getName]])} {
+        continue
+    }
     set cell_area [expr {$cell_area + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
 }
 set property [odb::dbStringProperty_find $block sized_cell_area]
