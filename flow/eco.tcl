@@ -225,6 +225,17 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
+    # New cells keep a site free on either side. Abutted to a scan flop, a new buffer left the
+    # flop's SI pin without an access point on ASAP7 (DRT-1231).
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_cells $inst
+        }
+    }
+    if {[llength $new_cells]} {
+        set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+    }
     detailed_placement
     check_placement
 
@@ -236,8 +247,37 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
             lappend changed $inst
         }
     }
-    set nets [dict create]
+    # The router recomputes pin access beside a new or moved cell, and an old wire into an
+    # unchanged neighbour can then end where no access point is left (DRT-1231 on ASAP7). The
+    # nets of the cells that abut a changed one in its row are rerouted as well.
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box yMin] / $row_height}] $inst
+    }
+    set neighbours {}
     foreach inst $changed {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        for {set offset -1} {$offset <= 1} {incr offset} {
+            if {![dict exists $bins [expr {$row + $offset}]]} {
+                continue
+            }
+            foreach other [dict get $bins [expr {$row + $offset}]] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= [$box xMin] - $row_height && [$other_box xMin] <= [$box xMax] + $row_height
+                        && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                    lappend neighbours $other
+                }
+            }
+        }
+    }
+    puts "eco: [llength [lsort -unique $neighbours]] cells beside the changed ones"
+
+    set nets [dict create]
+    foreach inst [concat $changed $neighbours] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
