@@ -189,8 +189,9 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
         foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            # Cell and net take different names, which the netlist readers of sign-off need.
             set name [$net getName]_tie_$added_ties
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master ${name}_cell]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             set group_net [odb::dbNet_create $block $name]
@@ -225,17 +226,6 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
-    # New cells keep a site free on either side. Abutted to a scan flop, a new buffer left the
-    # flop's SI pin without an access point on ASAP7 (DRT-1231).
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend new_cells $inst
-        }
-    }
-    if {[llength $new_cells]} {
-        set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
-    }
     detailed_placement
     check_placement
 
