@@ -1,16 +1,23 @@
 import os
 import pya
 
-# The routing layers are shown in the kit's colours. The base layers and fill are hidden, since
-# at the size of the picture they cover the wiring.
+# The routing layers are shown, one colour each from the lowest up. The base layers and fill are
+# hidden, since at the size of the picture they cover the wiring.
 view = pya.LayoutView()
 view.load_layout(os.environ["FLOW_GDS"], True)
 view.load_layer_props(os.environ["FLOW_LAYERS"])
 shown = os.environ["FLOW_SHOWN"].split()
+colours = [0x1f77b4, 0x2ca02c, 0xd62728, 0xff7f0e, 0x9467bd]
 entry = view.begin_layers()
 while not entry.at_end():
     properties = entry.current().dup()
-    properties.visible = f"{properties.source_layer}/{properties.source_datatype}" in shown
+    layer = f"{properties.source_layer}/{properties.source_datatype}"
+    properties.visible = layer in shown
+    if properties.visible:
+        colour = 0xff000000 | colours[shown.index(layer) % len(colours)]
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
     view.set_layer_properties(entry, properties)
     entry.next()
 view.set_config("background-color", "#ffffff")
