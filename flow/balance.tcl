@@ -91,7 +91,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             }
         }
         set buffer balance_${round}_${added}_
-        insert_buffer -buffer_cell $cell -net $name -buffer_name $buffer -net_name $buffer
+        insert_buffer -buffer_cell $cell -net $name -buffer_name $buffer -net_name ${buffer}net_
         lappend inserted $name $buffer
         incr added
     }

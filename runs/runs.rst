@@ -11,7 +11,8 @@ in the DRC column. Run 9 gives the figures of the full sign-off run on the final
 (DRC as sign-off counts it, hold at the fast corner). Run 10 gives the ASAP7 routed database
 timed from its extraction before the ECO stage, with the router's markers after its last pass,
 all of them end-of-line markers between the west and east pin wires and the edge keep-out
-obstruction. The overflow of run 1 was not kept.
+obstruction. Runs 11 and 12 are full sign-off runs like run 9, run 12 without the ECO stage.
+The overflow of run 1 was not kept.
 
 .. table:: Runs
 
@@ -35,6 +36,8 @@ obstruction. The overflow of run 1 was not kept.
    8    IHP    prefix adders        groute  0.00 ns   --         --        0         8,364 after pass 0  --           --
    9    IHP    prefix adders        final   -35 ps    -0.04 ns   +45 ps    0         0                   670,613 um2  43,191
    10   ASAP7  prefix adders        routed  +86.7 ps  0          +1.7 ps   0         152 at the edge     5,468 um2    --
+   11   IHP    prefix adders        final   +85 ps    0          +45 ps    0         0                   674,612 um2  43,742
+   12   ASAP7  prefix adders        final   +86.7 ps  0          -13.3 ps  0         0                   5,430 um2    38,366
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -48,5 +51,5 @@ count of run 1 was taken before setup repair, which added 365 buffers.
 Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
 (runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
-``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9) and ``route_10_padded.rst``
-(runs 10).
+``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
+``signoff_11_12.rst`` (runs 11 and 12).
