@@ -14,16 +14,30 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef
 }
 
-# Hold is judged with scan_en free, so that the shift paths count as well.
+# modes
+# Each mode's file sets the same clocks, case analysis, loads, derates and exceptions, and a delay
+# on every port that the other sets one on (shift also on test_mode, which func holds at 0), so
+# reading one over the other replaces them in place. Delays with a reference pin can't be unset.
+proc read_mode {mode} {
+    read_sdc constraints/$::kit/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Hold is judged with scan_en free, so that the shift paths count as well, and then once more
+# with the shift constraints, whose port budgets differ (input minimum 0 on the exchange inputs).
 proc worst_slacks {} {
     set setup [sta::worst_slack -max]
     unset_case_analysis [get_ports scan_en]
     set hold [sta::worst_slack -min]
     set_case_analysis 0 [get_ports scan_en]
-    return [list $setup $hold]
+    read_mode shift
+    set shift_hold [sta::worst_slack -min]
+    read_mode func
+    return [list $setup $hold $shift_hold]
 }
-lassign [worst_slacks] setup hold
-puts [format "routed: worst setup slack %.4g, worst hold slack %.4g" $setup $hold]
+lassign [worst_slacks] setup hold shift_hold
+puts [format "routed: worst setup slack %.4g, worst hold slack %.4g, worst shift hold slack %.4g" \
+    $setup $hold $shift_hold]
 
 # dead logic
 # The prefix adders keep every generate and propagate term of every level, and the terms that no
@@ -92,10 +106,60 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
 
+# ECO routing
+# The router can stop in pin access with DRT-1231 on a pin of a net that kept its wires, beside
+# a changed cell. The wires of every net on that pin's cell are then taken out and the router
+# runs again, up to four times; after that, or when the cell has no wires left to take out,
+# every signal wire goes and the global routes stay.
+proc eco_route {options} {
+    set block [ord::get_db_block]
+    set try_log $::build/logs/eco_route_try.log
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeFileBegin $try_log
+        set failed [catch {detailed_route {*}$options} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        set text [read [set file [open $try_log]]][close $file]
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names pin $pin, whose cell is not in the database"
+        }
+        set rerouted {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend rerouted [$net getName]
+            }
+        }
+        if {$attempt < 4 && [llength $rerouted]} {
+            puts "eco: DRT-1231 on $pin, rerouting its cell's nets: $rerouted"
+            continue
+        }
+        puts "eco: DRT-1231 on $pin again; every signal wire is taken out"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$options
+        return
+    }
+}
+
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || [llength $dead] || [llength $tie_nets] || [llength $unbuffered]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -217,8 +281,7 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     }
     if {[llength $unbuffered]} {
         repair_design
-        read_sdc constraints/$kit/func.sdc
-        set_propagated_clock [all_clocks]
+        read_mode func
     }
     if {$setup < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -226,6 +289,12 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
+    read_mode shift
+    repair_timing -hold -hold_margin $hold_margin
+    read_mode func
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    }
     detailed_placement
     check_placement
 
@@ -305,23 +374,23 @@ if {$setup < 0 || $hold < 0 || [llength $dead] || [llength $tie_nets] || [llengt
     check_placement
     global_connect
     set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-    detailed_route {*}$route_options
+    eco_route $route_options
     if {$antenna_diode ne ""} {
         for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
             remove_fillers
             repair_antennas $antenna_diode
             filler_placement $fill_cells
             global_connect
-            detailed_route {*}$route_options
+            eco_route $route_options
         }
         check_antennas -report_file $build/reports/eco_antennas.rpt
     }
     source [file join [file dirname [info script]] keep_out.tcl]
 
     estimate_parasitics -global_routing
-    lassign [worst_slacks] setup hold
-    puts [format "after eco, changed nets from global routes: worst setup slack %.4g, worst hold slack %.4g" \
-        $setup $hold]
+    lassign [worst_slacks] setup hold shift_hold
+    puts [format "after eco, changed nets from global routes: worst setup slack %.4g, worst hold slack %.4g, worst shift hold slack %.4g" \
+        $setup $hold $shift_hold]
 } else {
     puts "eco: no violation, the routed database is kept as it is"
 }
