@@ -25,7 +25,19 @@ esac
 if [ -n "$netlist" ]; then
   sources="$netlist"
   if [ $kit = asap7 ]; then
-    cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/*.v"
+    # The kit's models cover its RVT cells only. The LVT and SLVT cells have the same logic, so
+    # they take copies of the models under their own names (in the build folder). dff.v repeats
+    # three flops of the SEQ file, and empty.v holds physical-only cells, which the final
+    # netlist leaves out.
+    models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+    cells=""
+    for vt in R L SL; do
+      for file in $models/asap7sc7p5t_*_RVT_*.v; do
+        copy=$build/$(basename $file .v)_$vt.v
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" $file >$copy
+        cells="$cells $copy"
+      done
+    done
   fi
 else
   sources="$gate $(ls rtl/frec*.sv)"
