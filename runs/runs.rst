@@ -12,6 +12,10 @@ in the DRC column. Run 9 gives the figures of the full sign-off run on the final
 timed from its extraction before the ECO stage, with the router's markers after its last pass,
 all of them end-of-line markers between the west and east pin wires and the edge keep-out
 obstruction. Runs 11 and 12 are full sign-off runs like run 9, run 12 without the ECO stage.
+Run 13 is the first ECO round of commit 9620da9 on the IHP routed database of run 9, with a
+sign-off run stopped before DRC; run 14 is the second ECO round on it (commit e8b8e0e) and a
+full sign-off run, which passed. Cells of runs 13 and 14 are counted without fill, decap
+and tap cells.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -38,6 +42,8 @@ The overflow of run 1 was not kept.
    10   ASAP7  prefix adders        routed  +86.7 ps  0          +1.7 ps   0         152 at the edge     5,468 um2    --
    11   IHP    prefix adders        final   +85 ps    0          +45 ps    0         0                   674,612 um2  43,742
    12   ASAP7  prefix adders        final   +86.7 ps  0          -13.3 ps  0         0                   5,430 um2    38,366
+   13   IHP    prefix adders        final   -25 ps    -0.03 ns   --        0         --                  --           43,743
+   14   IHP    prefix adders        final   +63 ps    0          +44 ps    0         0                   674,623 um2  43,743
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -52,4 +58,4 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
 (runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
 ``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
-``signoff_11_12.rst`` (runs 11 and 12).
+``signoff_11_12.rst`` (runs 11 and 12) and ``signoff_13_14.rst`` (runs 13 and 14).
