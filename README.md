@@ -95,6 +95,8 @@ at `LANES` = 1 and 3, and takes both kits through global placement, the floorpla
 The flow runs per kit, for example `make -f flow.mk final KIT=asap7` (also `KIT=sg13g2`).
 Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route`, `eco` and
 `final`, each writing its database under `build/KIT/`, then `views` for the LEF and Liberty.
+The `eco` stage runs its scripts twice, the second time in `build/KIT/eco2` on the first
+round's database and its own extraction.
 A stage is redone when the content of its inputs changes. `make scan-flush`, `make targets`,
 `make ir-half` and `make row-check` (each with `KIT=...`) run the project's own checks.
 
