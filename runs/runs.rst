@@ -15,7 +15,9 @@ obstruction. Runs 11 and 12 are full sign-off runs like run 9, run 12 without th
 Run 13 is the first ECO round of commit 9620da9 on the IHP routed database of run 9, with a
 sign-off run stopped before DRC; run 14 is the second ECO round on it (commit e8b8e0e) and a
 full sign-off run, which passed. Cells of runs 13 and 14 are counted without fill, decap
-and tap cells.
+and tap cells. Run 15 is the ASAP7 level rebuilt from the clock tree through both ECO rounds
+and a full sign-off run; its DRC column gives sign-off's judged markers, then the ECO router's
+markers, and its cells come from the target script.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -44,6 +46,7 @@ The overflow of run 1 was not kept.
    12   ASAP7  prefix adders        final   +86.7 ps  0          -13.3 ps  0         0                   5,430 um2    38,366
    13   IHP    prefix adders        final   -25 ps    -0.03 ns   --        0         --                  --           43,743
    14   IHP    prefix adders        final   +63 ps    0          +44 ps    0         0                   674,623 um2  43,743
+   15   ASAP7  prefix adders        final   +86.2 ps  0          +2.4 ps   0         0; ECO 2,185        5,357 um2    37,478
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -58,4 +61,4 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``place_4_baseline.rst`` (runs 4), ``place_5_front_fence.rst`` (runs 5), ``place_6_prefix.rst``
 (runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
 ``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
-``signoff_11_12.rst`` (runs 11 and 12) and ``signoff_13_14.rst`` (runs 13 and 14).
+``signoff_11_12.rst`` (runs 11 and 12), ``signoff_13_14.rst`` (runs 13 and 14) and ``signoff_15.rst`` (run 15).

@@ -11,17 +11,17 @@ IHP SG13G2 at 175 MHz.
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
 Routed IHP layout of run 14, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 12 the same way.
+pins). `runs/asap7_layout.png` shows ASAP7 run 15 the same way.
 
 The IHP level `frec_sg13g2` is signed off: run 14 gave `SIGNOFF PASS frec_sg13g2` in a full
 `signoff run` in `func` and `shift`, and the project's own checks pass on its final database
 (scan flush, four-state run, row check, clock insertion and skew, outline and utilization, IR
-drop within half of its limit). The ASAP7 level `frec_asap7` is not signed off. Its last full
-sign-off run (run 12) was streamed out without the ECO stage, missed hold in `shift` on the
-exchange inputs by up to 13 ps and the slew limit on the `test_mode` net, and its clock-tree
-pads shared their nets' names, so every check that reads the final netlist stopped. The
-clock-tree stage with the fixed pad names and the route stage have run again (run 15), and its
-ECO stage was still running when this was written. Every open item is in `signoff/pending`.
+drop within half of its limit). The ASAP7 level `frec_asap7` is not signed off. Its full
+sign-off run (run 15, with both ECO rounds) passes timing in both modes (setup +86.2 ps, hold
++2.4 ps), the netlist checks, DRC, LVS, routing, clocks and IR drop, but misses the slew limit
+on the `test_mode` net (146 clock-gate pins, 0.77 ns against 0.32 ns); its clock skew reads
+90.2 ps at SS against 80 ps on the falling edge; and the ECO stage's detailed route ended with
+2,185 router markers that sign-off did not judge. Every open item is in `signoff/pending`.
 
 ## Targets
 
@@ -29,23 +29,23 @@ Figures name their run (`runs/runs.rst`). All runs since run 6 were made from th
 84cd32f, which is the frozen RTL. Run 14 (IHP) took the routed database of run 9 (route stage of
 commit 2212366 on the run 7 clock tree) through the ECO stage of commit 9620da9 (run 13, first
 round) and commit e8b8e0e (second round) and the final stage of commit c09e678, whose script is
-unchanged since. Run 12 (ASAP7) used the clock-tree stage of commit 442f6f6 on the run 6
-placement, the route stage of commit 2212366 and the final stage of commit c09e678, with no ECO
-stage. Bench figures come from the `workload` run of the testbench.
+unchanged since. Run 15 (ASAP7) took the run 6 placement through the clock-tree stage of commit
+22e8e44, the route stage of commit eb9c450, both ECO rounds of commit e8b8e0e and the final stage
+of commit c09e678. Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.7 ps; hold -13.3 ps in `shift` at FF, missed (run 12) | setup +0.063 ns, hold +0.044 ns, func and shift (run 14) |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.2 ps, hold +2.4 ps, func and shift (run 15) | setup +0.063 ns, hold +0.044 ns, func and shift (run 14) |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 38,366 placed (run 12) | 43,743 placed (run 14) |
+| Cells | about 45,000 / 30,000 | 37,478 placed (run 15) | 43,743 placed (run 14) |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 321, 246 and 205 ps at SS, TT, FF (run 12) | 2.26, 1.45 and 0.99 ns (run 14) |
-| Clock skew, every corner | 80 ps / 0.6 ns | 90.2 ps at SS, missed; 70.7 ps TT, 64.5 ps FF (run 12, 70 pad nets without parasitics) | 0.43, 0.28 and 0.19 ns (run 14) |
-| SLVT share | at most 32% of cells | 0.3% (run 12) | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | not measured | 0.125% (run 14) |
-| Row check, exchange slack | positive, views within 5% of flat | not run on a final database | passes at every corner, within 19 ps (run 14) |
-| DRC, LVS, routing | clean | clean (run 12) | clean (run 14) |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 322, 247 and 206 ps at SS, TT, FF (run 15) | 2.26, 1.45 and 0.99 ns (run 14) |
+| Clock skew, every corner | 80 ps / 0.6 ns | 90.2 ps at SS, missed (falling edge; rising 79.0 ps); 71.7 ps TT, 65.5 ps FF (run 15) | 0.43, 0.28 and 0.19 ns (run 14) |
+| SLVT share | at most 32% of cells | 0.3% (run 15) | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 15) | 0.125% (run 14) |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.1 ps (run 15) | passes at every corner, within 19 ps (run 14) |
+| DRC, LVS, routing | clean | sign-off clean (run 15); 2,185 ECO router markers not judged | clean (run 14) |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
@@ -68,15 +68,15 @@ IHP. Later RTL changes need a reason from a report, a review or a failing test. 
 | Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
 | RTL (`rtl/`) | frozen; elaborates at `LANES` = 1, 2 and 3 |
 | Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3; on the IHP final netlist of run 14 too (sign-off `gatesim`) |
-| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`) |
-| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the IHP final netlist of run 14; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only; not yet run on an ASAP7 final netlist with the fixed pad names |
+| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in runs 14 and 15 the `control` class caught 14 of 20 mutants on both levels, at its floor of 70%, and the surviving mutants that sign-off lists still want sharper tests |
+| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of IHP run 14 and ASAP7 run 15; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
 | Constraints (`constraints/`) | `func` and `shift` for both kits; sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on both kits |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan, placement, clock tree with padding of early branches, routing, ECO, final stream-out, views |
 | ECO stage (`flow/eco.tcl`) | removes dead logic, buffers `test_mode`, splits tie nets, repairs setup and hold (hold in `func` with `scan_en` free and in `shift`) from per-corner extraction, reroutes the changed nets and repairs antennas; runs twice, the second round on the first one's database; on ASAP7 it reroutes a cell's nets and tries again when the router finds a pin without access (DRT-1231) |
 | Hand-off views (`flow/views.tcl`) | LEF abstract and late and early Liberty at each corner, each corner in a session of its own |
-| Row check (`scripts/row_check.tcl`) | passes on IHP runs 9 and 11; its shifted-output case fails as intended |
-| Scan flush, targets, IR half | pass on IHP run 14 (nine chains, 4,189 flops); ASAP7 skew misses at SS |
-| Full sign-off | IHP signed off (run 14, `SIGNOFF PASS`); ASAP7 not (run 12); `runs/signoff.csv` holds their figures, written by `signoff run --record` |
+| Row check (`scripts/row_check.tcl`) | passes on IHP run 14 and ASAP7 run 15; its shifted-output case fails as intended |
+| Scan flush, targets, IR half | pass on IHP run 14 and ASAP7 run 15 (nine chains, 4,189 flops each), except the ASAP7 skew at SS |
+| Full sign-off | IHP signed off (run 14, `SIGNOFF PASS`); ASAP7 not (run 15: `test_mode` slew); `runs/signoff.csv` holds their figures, written by `signoff run --record` |
 
 ## Tools
 
