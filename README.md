@@ -102,4 +102,6 @@ A stage is redone when the content of its inputs changes. `make scan-flush`, `ma
 
 `make signoff` builds both levels from the RTL to GDS, writes the power sources, runs
 `signoff run` in full and the project's own checks, and prints a line for each. On this
-machine a level takes several hours, most of it in detailed routing.
+machine a level takes several hours, most of it in detailed routing. `make signoff` has not yet been
+run end to end from a clean checkout; the runs in `runs/` were made stage by stage with the
+same targets.
