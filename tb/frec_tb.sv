@@ -1454,6 +1454,13 @@ module frec_tb #(parameter int LANES = 2);
       expect_reg(addr, expected);
     end
 
+    // every field inverted
+    for (int addr = 1; addr < 128; addr++)
+      if (copies[0].field_mask(addr) != 0)
+        write_reg(addr, (~pattern[addr] & copies[0].field_mask(addr)) | (~copies[0].field_mask(addr) & 16'hffff));
+    for (int addr = 1; addr < 128; addr++)
+      if (copies[0].field_mask(addr) != 0) expect_reg(addr, ~pattern[addr] & copies[0].field_mask(addr));
+
     // zeros back into every field
     for (int addr = 8; addr < 128; addr++) if (copies[0].field_mask(addr) != 0) write_reg(addr, 0);
     for (int addr = 8; addr < 8 + 8 * CELLS; addr += 9) expect_reg(addr, 0);
