@@ -1,5 +1,7 @@
 .PHONY: cts route eco final
 
+ECO_SCRIPTS := flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl flow/keep_out.tcl
+
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco2/eco.odb
@@ -10,9 +12,9 @@ $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
 $(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl flow/keep_out.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(ECO_SCRIPTS))
 $(BUILD)/keys/eco2: $(BUILD)/keys/eco FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/extract.tcl flow/eco.tcl flow/keep_out.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(ECO_SCRIPTS))
 $(BUILD)/keys/final: $(BUILD)/keys/eco2 FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
 
@@ -25,10 +27,23 @@ $(BUILD)/routed.odb: $(BUILD)/keys/route $(BUILD)/cts.odb
 
 # last repairs on the routed database
 # The routed database is extracted in a session of its own, because extraction drops the
-# router's patches from the database in memory.
+# router's patches from the database in memory. The clock trim swaps tree cells between
+# threshold flavours in a session with the slow corner alone. The ECO session stops with
+# status 3 when the router stops in pin access (DRT-1231), after it has listed the cell; the
+# round then starts again from the trimmed database, up to five times.
+eco_round = \
+	$(FLOW_ENV) FLOW_BUILD=$(1) FLOW_INPUT=$(2) SPEF_OUTPUT=routed $(OPENROAD) flow/extract.tcl > $(3)_extract.log 2>&1 || { tail $(3)_extract.log; exit 1; }; \
+	$(FLOW_ENV) FLOW_BUILD=$(1) FLOW_INPUT=$(2) $(OPENROAD) flow/clock_trim.tcl > $(3)_trim.log 2>&1 || { tail $(3)_trim.log; exit 1; }; \
+	rm -f $(1)/eco_retry.txt; \
+	for attempt in 1 2 3 4 5; do \
+	    $(FLOW_ENV) FLOW_BUILD=$(1) FLOW_INPUT=trimmed.odb $(OPENROAD) flow/eco.tcl > $(3).log 2>&1; status=$$?; \
+	    test $$status -eq 3 || break; \
+	    mv $(3).log $(3)_attempt$$attempt.log; \
+	done; \
+	test $$status -eq 0 || { tail $(3).log; exit 1; }
+
 $(BUILD)/eco.odb: $(BUILD)/keys/eco $(BUILD)/routed.odb
-	$(FLOW_ENV) FLOW_INPUT=routed.odb SPEF_OUTPUT=routed $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 || (tail $(BUILD)/logs/extract.log; exit 1)
-	$(FLOW_ENV) FLOW_INPUT=routed.odb $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail $(BUILD)/logs/eco.log; exit 1)
+	$(call eco_round,$(BUILD),routed.odb,$(BUILD)/logs/eco)
 
 # second round
 # The first round repairs from the parasitics of the routes before it, and the nets that it
@@ -38,8 +53,7 @@ $(BUILD)/eco.odb: $(BUILD)/keys/eco $(BUILD)/routed.odb
 $(BUILD)/eco2/eco.odb: $(BUILD)/keys/eco2 $(BUILD)/eco.odb
 	mkdir -p $(BUILD)/eco2/logs
 	cp $(BUILD)/modules.txt $(BUILD)/eco2/modules.txt
-	$(FLOW_ENV) FLOW_BUILD=$(BUILD)/eco2 FLOW_INPUT=../eco.odb SPEF_OUTPUT=routed $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/extract2.log 2>&1 || (tail $(BUILD)/logs/extract2.log; exit 1)
-	$(FLOW_ENV) FLOW_BUILD=$(BUILD)/eco2 FLOW_INPUT=../eco.odb $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco2.log 2>&1 || (tail $(BUILD)/logs/eco2.log; exit 1)
+	$(call eco_round,$(BUILD)/eco2,../eco.odb,$(BUILD)/logs/eco2)
 
 # The database, DEF, netlist and GDS come from one run, so the GDS stands for all of them.
 $(BUILD)/final/frec.gds: $(BUILD)/keys/final $(BUILD)/eco2/eco.odb

@@ -39,6 +39,18 @@ lassign [worst_slacks] setup hold shift_hold
 puts [format "routed: worst setup slack %.4g, worst hold slack %.4g, worst shift hold slack %.4g" \
     $setup $hold $shift_hold]
 
+# slew and capacitance
+# Both modes hold test_mode, and shift holds scan_en, by case analysis, and a held net gets no
+# slew check. Sign-off judges their nets too, so they are counted with both inputs free.
+proc electrical_misses {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    read_mode func
+    return $misses
+}
+set electrical [electrical_misses]
+puts "routed: $electrical pins over their slew or capacitance limit"
+
 # dead logic
 # The prefix adders keep every generate and propagate term of every level, and the terms that no
 # later level reads drive nothing. Cells whose outputs drive nothing are removed, and then their
@@ -108,58 +120,50 @@ puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
 
 # ECO routing
 # The router can stop in pin access with DRT-1231 on a pin of a net that kept its wires, beside
-# a changed cell. The wires of every net on that pin's cell are then taken out and the router
-# runs again, up to four times; after that, or when the cell has no wires left to take out,
-# every signal wire goes and the global routes stay.
+# a changed cell. A second detailed_route in the same session does not recover from it (ASAP7
+# run 15: 2,185 markers that no later pass touched). The named cell goes into a list, the session
+# stops with status 3, and the stage starts the round again in a fresh session, in which the
+# nets of every listed cell lose their wires along with the changed ones.
+set retry_file $build/eco_retry.txt
+set retry_cells {}
+if {[file exists $retry_file]} {
+    set retry_cells [split [string trim [read [set file [open $retry_file]]][close $file]] \n]
+    puts "eco: nets of cells named in earlier attempts are rerouted: $retry_cells"
+}
 proc eco_route {options} {
     set block [ord::get_db_block]
     set try_log $::build/logs/eco_route_try.log
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeFileBegin $try_log
-        set failed [catch {detailed_route {*}$options} message]
-        utl::teeFileEnd
-        if {!$failed} {
-            return
-        }
-        set text [read [set file [open $try_log]]][close $file]
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error "eco: detailed routing stopped: $message"
-        }
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: DRT-1231 names pin $pin, whose cell is not in the database"
-        }
-        set rerouted {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend rerouted [$net getName]
-            }
-        }
-        if {$attempt < 4 && [llength $rerouted]} {
-            puts "eco: DRT-1231 on $pin, rerouting its cell's nets: $rerouted"
-            continue
-        }
-        puts "eco: DRT-1231 on $pin again; every signal wire is taken out"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route {*}$options
+    file mkdir [file dirname $try_log]
+    utl::teeFileBegin $try_log
+    set failed [catch {detailed_route {*}$options} message]
+    utl::teeFileEnd
+    if {!$failed} {
         return
     }
+    set text [read [set file [open $try_log]]][close $file]
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst getName] in $::retry_cells} {
+        error "eco: DRT-1231 names pin $pin, whose cell is not in the database or was listed before"
+    }
+    set file [open $::retry_file a]
+    puts $file [$inst getName]
+    close $file
+    puts "eco: DRT-1231 on $pin; the round starts again with its cell's nets rerouted"
+    exit 3
 }
 
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || [llength $dead] || [llength $tie_nets] || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead] || [llength $tie_nets]
+        || [llength $unbuffered]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -275,12 +279,21 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || [llength $dead] || [llength $t
         set name [$bterm getName]
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set dbu [$block getDbUnitsPerMicron]
-        unset_case_analysis [get_ports $name]
         insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${name}_buffer -location \
             [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     }
-    if {[llength $unbuffered]} {
+    # The fanout tree below a new port buffer, and any net over a limit, is repaired with both
+    # held inputs free and with parasitics estimated from placement for every net: a new net has
+    # no extracted parasitics, and alone in a SPEF view it reads as a bare pin load (ASAP7 run 15:
+    # 2 slew misses seen here, 146 at sign-off). The extraction is then read again for timing.
+    if {[llength $unbuffered] || $electrical} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        estimate_parasitics -placement
+        puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over their slew or capacitance limit, estimated from placement"
         repair_design
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/routed_$corner.spef
+        }
         read_mode func
     }
     if {$setup < 0} {
@@ -349,6 +362,18 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || [llength $dead] || [llength $t
         if {![$net isSpecial] && (![dict exists $pins_before $name]
                 || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
             dict set swept_nets $name {}
+        }
+    }
+    foreach name $retry_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
     }
     foreach name [dict keys $swept_nets] {
