@@ -149,13 +149,16 @@ proc eco_route {options} {
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
-    if {$inst eq "NULL" || [$inst getName] in $::retry_cells} {
-        error "eco: DRT-1231 names pin $pin, whose cell is not in the database or was listed before"
+    # A cell named twice keeps its pin without access with its own nets rerouted. The round then
+    # starts once more with every signal wire taken out and the global routes kept.
+    if {"*" in $::retry_cells} {
+        error "eco: DRT-1231 on $pin with every signal wire rerouted"
     }
+    set entry [expr {$inst eq "NULL" || [$inst getName] in $::retry_cells ? "*" : [$inst getName]}]
     set file [open $::retry_file a]
-    puts $file [$inst getName]
+    puts $file $entry
     close $file
-    puts "eco: DRT-1231 on $pin; the round starts again with its cell's nets rerouted"
+    puts "eco: DRT-1231 on $pin; the round starts again with [expr {$entry eq "*" ? "every signal wire" : "its cell's nets"}] rerouted"
     exit 3
 }
 
@@ -282,12 +285,15 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead]
         insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${name}_buffer -location \
             [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     }
-    # The fanout tree below a new port buffer, and any net over a limit, is repaired with both
-    # held inputs free and with parasitics estimated from placement for every net: a new net has
-    # no extracted parasitics, and alone in a SPEF view it reads as a bare pin load (ASAP7 run 15:
-    # 2 slew misses seen here, 146 at sign-off). The extraction is then read again for timing.
+    # Nets over a limit are repaired with both held inputs free, first from the extraction and
+    # then with parasitics estimated from placement for every net. A new net, such as the one
+    # below a new port buffer, has no extracted parasitics and reads as a bare pin load (ASAP7
+    # run 15: 2 slew misses seen, 146 at sign-off), while the estimate misses long routed nets
+    # (ASAP7 run 16: 38 pins at 340 ps behind one buffer, none in the estimate). The extraction
+    # is then read again for timing.
     if {[llength $unbuffered] || $electrical} {
         unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design
         estimate_parasitics -placement
         puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over their slew or capacitance limit, estimated from placement"
         repair_design
@@ -385,6 +391,13 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead]
             odb::dbNet_destroy $net
         } else {
             dict set nets $name $net
+        }
+    }
+    if {"*" in $retry_cells} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
     }
     foreach net [dict values $nets] {
