@@ -22,16 +22,16 @@ frec_sg13g2,bench_lane_throughput,1
 frec_sg13g2,bench_latency_cycles,13
 frec_sg13g2,bench_workload_end_ns,23010
 frec_sg13g2,bench_workload_start_ns,18285
-frec_sg13g2,cell_area_um2,674623
+frec_sg13g2,cell_area_um2,674625
 frec_sg13g2,core_area_um2,1.01189e+06
 frec_sg13g2,die_area_um2,1.03022e+06
 frec_sg13g2,excepted_endpoints,196
 frec_sg13g2,exceptions,16
-frec_sg13g2,hold_slack_ns,0.043639
+frec_sg13g2,hold_slack_ns,0.043757
 frec_sg13g2,max_delays_ns,5.714
 frec_sg13g2,period_ns,5.714
-frec_sg13g2,power_mw,78.0746
-frec_sg13g2,setup_slack_ns,0.063253
+frec_sg13g2,power_mw,78.0693
+frec_sg13g2,setup_slack_ns,0.001794
 frec_sg13g2,synth_cells,41704
 frec_sg13g2,timed_endpoints,17358
-frec_sg13g2,wire_length_um,1.61046e+06
+frec_sg13g2,wire_length_um,1.6104e+06

@@ -10,11 +10,12 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 14, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+Routed IHP layout of run 17, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
 pins). `runs/asap7_layout.png` shows ASAP7 run 15 the same way.
 
-The IHP level `frec_sg13g2` is signed off: run 14 gave `SIGNOFF PASS frec_sg13g2` in a full
-`signoff run` in `func` and `shift`, and the project's own checks pass on its final database
+The IHP level `frec_sg13g2` is signed off: run 17 (flow of commit 0170781) gave `SIGNOFF PASS
+frec_sg13g2` in a full `signoff run` in `func` and `shift`, with setup slack of only +0.002 ns,
+and the project's own checks pass on its final database
 (scan flush, four-state run, row check, clock insertion and skew, outline and utilization, IR
 drop within half of its limit). The ASAP7 level `frec_asap7` is not signed off. Its full
 sign-off run (run 15, with both ECO rounds) passes timing in both modes (setup +86.2 ps, hold
@@ -26,7 +27,8 @@ on the `test_mode` net (146 clock-gate pins, 0.77 ns against 0.32 ns); its clock
 ## Targets
 
 Figures name their run (`runs/runs.rst`). All runs since run 6 were made from the RTL of commit
-84cd32f, which is the frozen RTL. Run 14 (IHP) took the routed database of run 9 (route stage of
+84cd32f, which is the frozen RTL. Run 17 (IHP) took the same routed database of run 9 through
+both ECO rounds of commit 0170781 and the final stage of commit c09e678. Run 14 (IHP) took the routed database of run 9 (route stage of
 commit 2212366 on the run 7 clock tree) through the ECO stage of commit 9620da9 (run 13, first
 round) and commit e8b8e0e (second round) and the final stage of commit c09e678, whose script is
 unchanged since. Run 15 (ASAP7) took the run 6 placement through the clock-tree stage of commit
@@ -35,17 +37,17 @@ of commit c09e678. Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.2 ps, hold +2.4 ps, func and shift (run 15) | setup +0.063 ns, hold +0.044 ns, func and shift (run 14) |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.2 ps, hold +2.4 ps, func and shift (run 15) | setup +0.002 ns, hold +0.044 ns, func and shift (run 17) |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,478 placed (run 15) | 43,743 placed (run 14) |
+| Cells | about 45,000 / 30,000 | 37,478 placed (run 15) | 43,744 placed (run 17) |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 322, 247 and 206 ps at SS, TT, FF (run 15) | 2.26, 1.45 and 0.99 ns (run 14) |
-| Clock skew, every corner | 80 ps / 0.6 ns | 90.2 ps at SS, missed (falling edge; rising 79.0 ps); 71.7 ps TT, 65.5 ps FF (run 15) | 0.43, 0.28 and 0.19 ns (run 14) |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 322, 247 and 206 ps at SS, TT, FF (run 15) | 2.26, 1.44 and 0.99 ns (run 17) |
+| Clock skew, every corner | 80 ps / 0.6 ns | 90.2 ps at SS, missed (falling edge; rising 79.0 ps); 71.7 ps TT, 65.5 ps FF (run 15) | 0.43, 0.28 and 0.19 ns (run 17) |
 | SLVT share | at most 32% of cells | 0.3% (run 15) | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 15) | 0.125% (run 14) |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.1 ps (run 15) | passes at every corner, within 19 ps (run 14) |
-| DRC, LVS, routing | clean | sign-off clean (run 15); 2,185 ECO router markers not judged | clean (run 14) |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 15) | 0.125% (run 17) |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.1 ps (run 15) | passes at every corner, within 17 ps (run 17) |
+| DRC, LVS, routing | clean | sign-off clean (run 15); 2,185 ECO router markers not judged | clean (run 17) |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
