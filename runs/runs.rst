@@ -51,6 +51,7 @@ The overflow of run 1 was not kept.
    14   IHP    prefix adders        final   +63 ps    0          +44 ps    0         0                   674,623 um2  43,743
    15   ASAP7  prefix adders        final   +86.2 ps  0          +2.4 ps   0         0; ECO 2,185        5,357 um2    37,478
    17   IHP    prefix adders        final   +2 ps     0          +44 ps    0         0                   674,625 um2  43,744
+   17   ASAP7  prefix adders        final   +86.9 ps  0          +2.4 ps   0         0; ECO 0            5,356 um2    37,446
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,

@@ -73,3 +73,48 @@ row-check`` with views from the final database.
    placed cells                 43,743                43,744
    router markers after ECO     0                     0
    ===========================  ====================  ====================
+
+Run 17, ASAP7
+-------------
+
+The trim gave the same eight swaps as in run 16 (90.4 to 75.5 ps). The first ECO round counted
+184 pins over a limit from the extraction: the 146 clock-gate ``SE`` pins on ``test_mode``,
+which had no port buffer, and the 38 loads of ``place809``. ``repair_design`` from the extraction
+added one buffer on two nets, and from the placement estimate one more resize and three buffers
+on the ``test_mode`` tree. Hold repair added 68 buffers under the ``func`` constraints and 76
+under ``shift``. The first attempt stopped again with ``DRT-1231`` on the same ``SI`` pin, after
+one pass. The second attempt rerouted 2,154 nets around 364 changed cells and ended clean after
+five passes (2,920, 939, 874, 6 and 0 markers), 1 h 45 min on 8 threads with sign-off of the
+IHP level running beside it. The second round trimmed two more cells (74.6 to 73.9 ps), found
+no pin over a limit and no timing miss (setup +86.93 ps, hold +2.43 ps, ``shift`` hold +5.40
+ps), and kept the database. ``signoff run --record`` then gave::
+
+   SIGNOFF PASS frec_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Sign-off DRC drew 36 of the die's 96 windows and judged no marker (11,310 markers lie in 15
+rules that stock blocks break too). The worst setup path runs from
+``gen_lane[0].u_lane/u_xtalk/gen_slot[2].cell_value[0]`` to
+``gen_lane[0].u_lane/u_xtalk/neighbour_west_carry[14]`` with +86.9 ps. The own scripts ran on
+``build/asap7/final`` as for IHP. The scan flush first failed to build, because its bench held
+a model of the RVT clock gate only; the LVT and SLVT flavours that the trim places were added
+to it, and it then passed.
+
+.. table:: ASAP7, runs 15 and 17
+
+   ===========================  ========================  ========================
+   Figure                       Run 15                    Run 17
+   ===========================  ========================  ========================
+   sign-off verdict             FAIL, ``test_mode`` slew    PASS
+   setup slack, SS              +86.2 ps                  +86.9 ps
+   hold slack, FF               +2.4 ps                   +2.4 ps
+   power, TT, workload          18.62 mW                  18.64 mW
+   static IR drop               0.445%                    0.445%
+   insertion (own script)       322, 247, 206 ps          306, 237, 201 ps
+   skew (own script)            90.2, 71.7, 65.5 ps       73.9, 65.0, 61.6 ps
+   SLVT share                   115 cells, 0.3%           122 of 37,446 cells, 0.3%
+   row check                    24 of 24, 4.1 ps          24 of 24, 4.4 ps
+   ECO router markers           2,185                     0
+   ===========================  ========================  ========================
+
+Insertion and skew are given at SS, TT and FF. The hold slack of +2.4 ps at FF is small, and
+the exchange hold of the row check is 73 ps or more at every corner.

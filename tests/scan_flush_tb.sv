@@ -128,6 +128,15 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// the other threshold flavours, which the clock trim may place
+module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
+module ICGx1_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  ICGx1_ASAP7_75t_R gate (.CLK, .ENA, .SE, .GCLK);
+endmodule
+
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

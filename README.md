@@ -11,43 +11,38 @@ IHP SG13G2 at 175 MHz.
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
 Routed IHP layout of run 17, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 15 the same way.
+pins). `runs/asap7_layout.png` shows ASAP7 run 17 the same way.
 
-The IHP level `frec_sg13g2` is signed off: run 17 (flow of commit 0170781) gave `SIGNOFF PASS
-frec_sg13g2` in a full `signoff run` in `func` and `shift`, with setup slack of only +0.002 ns,
-and the project's own checks pass on its final database
-(scan flush, four-state run, row check, clock insertion and skew, outline and utilization, IR
-drop within half of its limit). The ASAP7 level `frec_asap7` is not signed off. Its full
-sign-off run (run 15, with both ECO rounds) passes timing in both modes (setup +86.2 ps, hold
-+2.4 ps), the netlist checks, DRC, LVS, routing, clocks and IR drop, but misses the slew limit
-on the `test_mode` net (146 clock-gate pins, 0.77 ns against 0.32 ns); its clock skew reads
-90.2 ps at SS against 80 ps on the falling edge; and the ECO stage's detailed route ended with
-2,185 router markers that sign-off did not judge. Every open item is in `signoff/pending`.
+Both levels are signed off by run 17, made with the flow of commit 0170781. `signoff run` in
+full, in `func` and `shift`, gave `SIGNOFF PASS frec_sg13g2` and `SIGNOFF PASS frec_asap7`,
+and the project's own checks pass on both final databases (scan flush, four-state run, row
+check, clock insertion and skew, outline and utilization, SLVT share, IR drop within half of
+its limit). The IHP setup slack is only +0.002 ns and the ASAP7 hold slack +2.4 ps. `make
+signoff` has not yet been run end to end from a clean checkout, so the sign-off rests on the
+stage-by-stage runs that `runs/` records. `signoff/pending` is empty.
 
 ## Targets
 
 Figures name their run (`runs/runs.rst`). All runs since run 6 were made from the RTL of commit
-84cd32f, which is the frozen RTL. Run 17 (IHP) took the same routed database of run 9 through
-both ECO rounds of commit 0170781 and the final stage of commit c09e678. Run 14 (IHP) took the routed database of run 9 (route stage of
-commit 2212366 on the run 7 clock tree) through the ECO stage of commit 9620da9 (run 13, first
-round) and commit e8b8e0e (second round) and the final stage of commit c09e678, whose script is
-unchanged since. Run 15 (ASAP7) took the run 6 placement through the clock-tree stage of commit
-22e8e44, the route stage of commit eb9c450, both ECO rounds of commit e8b8e0e and the final stage
-of commit c09e678. Bench figures come from the `workload` run of the testbench.
+84cd32f, which is the frozen RTL. Run 17 took the IHP routed database of run 9 (route stage of
+commit 2212366 on the run 7 clock tree) and the ASAP7 routed database of run 15 (clock-tree
+stage of commit 22e8e44 on the run 6 placement, route stage of commit eb9c450) through both
+ECO rounds of commit 0170781 and the final stage of commit c09e678. The stage scripts of these
+commits are unchanged at HEAD. Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.2 ps, hold +2.4 ps, func and shift (run 15) | setup +0.002 ns, hold +0.044 ns, func and shift (run 17) |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.9 ps, hold +2.4 ps, func and shift (run 17) | setup +0.002 ns, hold +0.044 ns, func and shift (run 17) |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,478 placed (run 15) | 43,744 placed (run 17) |
+| Cells | about 45,000 / 30,000 | 37,446 placed (run 17) | 43,744 placed (run 17) |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 322, 247 and 206 ps at SS, TT, FF (run 15) | 2.26, 1.44 and 0.99 ns (run 17) |
-| Clock skew, every corner | 80 ps / 0.6 ns | 90.2 ps at SS, missed (falling edge; rising 79.0 ps); 71.7 ps TT, 65.5 ps FF (run 15) | 0.43, 0.28 and 0.19 ns (run 17) |
-| SLVT share | at most 32% of cells | 0.3% (run 15) | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 15) | 0.125% (run 17) |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.1 ps (run 15) | passes at every corner, within 17 ps (run 17) |
-| DRC, LVS, routing | clean | sign-off clean (run 15); 2,185 ECO router markers not judged | clean (run 17) |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 306, 237 and 201 ps at SS, TT, FF (run 17) | 2.26, 1.44 and 0.99 ns (run 17) |
+| Clock skew, every corner | 80 ps / 0.6 ns | 73.9, 65.0 and 61.6 ps (run 17) | 0.43, 0.28 and 0.19 ns (run 17) |
+| SLVT share | at most 32% of cells | 0.3% (run 17) | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 17) | 0.125% (run 17) |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.4 ps (run 17) | passes at every corner, within 17 ps (run 17) |
+| DRC, LVS, routing | clean | clean (run 17); ECO route ended without markers | clean (run 17) |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
@@ -57,7 +52,7 @@ size.
 
 The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change: the terms of
 the prefix adders that no later level reads, kept by their `keep` attribute, are removed as
-dead logic by the ECO stage (599 cells on IHP in runs 11 and 13, and 1,077 on ASAP7 in run 15). The outline at 60% and 58%
+dead logic by the ECO stage (599 cells on IHP and 1,077 on ASAP7 in run 17). The outline at 60% and 58%
 utilization is 74.30 x 119.34 um (8,867 um2) on ASAP7 and 801.6 x 1,285.2 um (1.030 mm2) on
 IHP. Later RTL changes need a reason from a report, a review or a failing test. Coverage is
 100% of lines and branches and runs in CI.
@@ -69,16 +64,16 @@ IHP. Later RTL changes need a reason from a report, a review or a failing test. 
 | Specification, interface, review table, integration notes (`doc/`) | written; the integration notes give chip straps, exchange budget and the hand-off views |
 | Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
 | RTL (`rtl/`) | frozen; elaborates at `LANES` = 1, 2 and 3 |
-| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3; on the IHP final netlist of run 14 too (sign-off `gatesim`) |
-| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in runs 14 and 15 the `control` class caught 14 of 20 mutants on both levels, at its floor of 70%, and the surviving mutants that sign-off lists still want sharper tests |
-| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of IHP run 14 and ASAP7 run 15; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
+| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3, and on the final netlists of run 17 (sign-off `gatesim`); the `registers` run reads every field bit back both high and low |
+| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in run 17 the `control` class caught 14 of 20 on both levels, at its floor of 70%, and the `all` class 29 of 30. By reading the RTL against the specification, five survivors change nothing at the ports (a clock-gate enable forced on where every gated register also has its own load condition, and the count of the register block, which ends its access on the same edge). Two (`abandon` in the register block, `done_sync` in the register port) show only when a request is withdrawn before `reg_ack`, whose outcome the interface leaves undefined, or at a `cfg_clk` far above its 50 MHz, so no bench check was added for them |
+| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of run 17; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
 | Constraints (`constraints/`) | `func` and `shift` for both kits; sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on both kits |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan, placement, clock tree with padding of early branches, routing, ECO, final stream-out, views |
-| ECO stage (`flow/eco.tcl`) | removes dead logic, buffers `test_mode`, splits tie nets, repairs setup and hold (hold in `func` with `scan_en` free and in `shift`) from per-corner extraction, reroutes the changed nets and repairs antennas; runs twice, the second round on the first one's database; on ASAP7 it reroutes a cell's nets and tries again when the router finds a pin without access (DRT-1231) |
+| ECO stage (`flow/eco.tcl`) | trims clock skew by swapping tree cells between threshold flavours (`flow/clock_trim.tcl`, ASAP7 only), removes dead logic, buffers `test_mode`, splits tie nets, repairs slew and capacitance (from the extraction, then from placement estimates), setup and hold (hold in `func` with `scan_en` free and in `shift`) from per-corner extraction, reroutes the changed nets and repairs antennas; runs twice, the second round on the first one's database; when the router finds a pin without access (DRT-1231) it starts the round again in a fresh session with that cell's nets rerouted too |
 | Hand-off views (`flow/views.tcl`) | LEF abstract and late and early Liberty at each corner, each corner in a session of its own |
-| Row check (`scripts/row_check.tcl`) | passes on IHP run 14 and ASAP7 run 15; its shifted-output case fails as intended |
-| Scan flush, targets, IR half | pass on IHP run 14 and ASAP7 run 15 (nine chains, 4,189 flops each), except the ASAP7 skew at SS |
-| Full sign-off | IHP signed off (run 14, `SIGNOFF PASS`); ASAP7 not (run 15: `test_mode` slew); `runs/signoff.csv` holds their figures, written by `signoff run --record` |
+| Row check (`scripts/row_check.tcl`) | passes on both levels of run 17; its shifted-output case fails as intended |
+| Scan flush, targets, IR half | pass on both levels of run 17 (nine chains, 4,189 flops each) |
+| Full sign-off | both levels signed off by run 17 (`SIGNOFF PASS`); `runs/signoff.csv` holds their figures, written by `signoff run --record`; `make signoff` not yet run end to end |
 
 ## Tools
 
@@ -98,7 +93,8 @@ The flow runs per kit, for example `make -f flow.mk final KIT=asap7` (also `KIT=
 Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route`, `eco` and
 `final`, each writing its database under `build/KIT/`, then `views` for the LEF and Liberty.
 The `eco` stage runs its scripts twice, the second time in `build/KIT/eco2` on the first
-round's database and its own extraction.
+round's database and its own extraction. Each round extracts the routed database, trims the
+clock skew in a session with the slow corner alone, and then repairs and reroutes.
 A stage is redone when the content of its inputs changes. `make scan-flush`, `make targets`,
 `make ir-half` and `make row-check` (each with `KIT=...`) run the project's own checks.
 
