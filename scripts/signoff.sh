@@ -1,9 +1,11 @@
 #!/bin/sh
 # usage: scripts/signoff.sh [KIT ...]
-threads=${THREADS:-8}
+# The levels are built side by side, each with a fixed thread count (THREADS_asap7 and
+# THREADS_sg13g2), since a run repeats exactly only at the same count. Each level prints its
+# own lines to build/release/KIT.txt; the summary follows once both have ended.
 kits=${*:-"asap7 sg13g2"}
-passed=0
-failed=0
+THREADS_asap7=${THREADS_asap7:-8}
+THREADS_sg13g2=${THREADS_sg13g2:-6}
 mkdir -p build/release
 
 run() {
@@ -11,32 +13,55 @@ run() {
   shift
   if "$@" > build/release/$name.log 2>&1; then
     echo "PASS $name"
-    passed=$((passed + 1))
   else
     echo "FAIL $name (build/release/$name.log)"
     tail -n 15 build/release/$name.log
-    failed=$((failed + 1))
   fi
 }
 
-for kit in $kits; do
+level() {
+  kit=$1
+  threads=$2
   final=build/$kit/final
   run layout-$kit make -f flow.mk final views KIT=$kit THREADS=$threads
   if [ ! -f $final/frec.gds ]; then
-    continue
+    echo "FAIL $kit: no GDS, the checks below did not run"
+    return
   fi
 
   # Sign-off reads the power sources from the routed grid, so they are written first.
   run sources-$kit make power-sources KIT=$kit
-  run signoff-$kit signoff run signoff/frec_$kit.toml
-  grep "^SIGNOFF" build/release/signoff-$kit.log
+  run signoff-$kit signoff run signoff/frec_$kit.toml -j $threads
+  verdict=$(grep "^SIGNOFF" build/release/signoff-$kit.log | tail -n 1)
+  case "$verdict" in
+    "SIGNOFF PASS"*) echo "$verdict" ;;
+    "") echo "FAIL signoff-$kit: no verdict line" ;;
+    *) echo "FAIL signoff-$kit: $verdict" ;;
+  esac
 
   run ir-half-$kit make ir-half KIT=$kit
   run scan-flush-$kit make scan-flush KIT=$kit CHECK_DB=$final/frec.odb
   run targets-$kit make targets KIT=$kit CHECK_DB=$final/frec.odb CHECK_SPEF=build/signoff/frec_$kit/parasitics
   run xcheck-$kit sh scripts/xcheck.sh $kit $final/frec.v
   run row-check-$kit make row-check KIT=$kit
-done
+}
 
+for kit in $kits; do
+  eval threads=\$THREADS_$kit
+  if [ -z "$threads" ]; then
+    echo "no thread count for $kit"
+    exit 2
+  fi
+  level $kit $threads > build/release/$kit.txt 2>&1 &
+done
+wait
+
+passed=0
+failed=0
+for kit in $kits; do
+  cat build/release/$kit.txt
+  passed=$((passed + $(grep -c "^PASS" build/release/$kit.txt)))
+  failed=$((failed + $(grep -c "^FAIL" build/release/$kit.txt)))
+done
 echo "$passed passed, $failed failed"
 test $failed -eq 0

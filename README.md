@@ -98,7 +98,8 @@ clock skew in a session with the slow corner alone, and then repairs and reroute
 A stage is redone when the content of its inputs changes. `make scan-flush`, `make targets`,
 `make ir-half` and `make row-check` (each with `KIT=...`) run the project's own checks.
 
-`make signoff` builds both levels from the RTL to GDS, writes the power sources, runs
+`make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
+6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
 `signoff run` in full and the project's own checks, and prints a line for each. On this
 machine a level takes several hours, most of it in detailed routing. `make signoff` has not yet been
 run end to end from a clean checkout; the runs in `runs/` were made stage by stage with the
