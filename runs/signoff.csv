@@ -4,34 +4,34 @@ frec_asap7,bench_lane_throughput,1
 frec_asap7,bench_latency_cycles,13
 frec_asap7,bench_workload_end_ns,16704
 frec_asap7,bench_workload_start_ns,15915
-frec_asap7,cell_area_um2,5355.69
+frec_asap7,cell_area_um2,5340.46
 frec_asap7,core_area_um2,8531.75
 frec_asap7,die_area_um2,8867.44
 frec_asap7,excepted_endpoints,196
 frec_asap7,exceptions,16
-frec_asap7,hold_slack_ns,0.002429
+frec_asap7,hold_slack_ns,0.002526
 frec_asap7,max_delays_ns,0.943
 frec_asap7,period_ns,0.943
-frec_asap7,power_mw,18.6367
-frec_asap7,setup_slack_ns,0.086932
+frec_asap7,power_mw,18.4025
+frec_asap7,setup_slack_ns,0.09669
 frec_asap7,synth_cells,37084
 frec_asap7,timed_endpoints,17358
-frec_asap7,wire_length_um,148481
+frec_asap7,wire_length_um,149215
 frec_sg13g2,bench_cycles,4048
 frec_sg13g2,bench_lane_throughput,1
 frec_sg13g2,bench_latency_cycles,13
 frec_sg13g2,bench_workload_end_ns,23010
 frec_sg13g2,bench_workload_start_ns,18285
-frec_sg13g2,cell_area_um2,674625
+frec_sg13g2,cell_area_um2,674639
 frec_sg13g2,core_area_um2,1.01189e+06
 frec_sg13g2,die_area_um2,1.03022e+06
 frec_sg13g2,excepted_endpoints,196
 frec_sg13g2,exceptions,16
-frec_sg13g2,hold_slack_ns,0.043757
+frec_sg13g2,hold_slack_ns,0.043853
 frec_sg13g2,max_delays_ns,5.714
 frec_sg13g2,period_ns,5.714
-frec_sg13g2,power_mw,78.0693
-frec_sg13g2,setup_slack_ns,0.001794
+frec_sg13g2,power_mw,78.07
+frec_sg13g2,setup_slack_ns,0.040584
 frec_sg13g2,synth_cells,41704
 frec_sg13g2,timed_endpoints,17358
-frec_sg13g2,wire_length_um,1.6104e+06
+frec_sg13g2,wire_length_um,1.61028e+06

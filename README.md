@@ -10,39 +10,36 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 17, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 17 the same way.
+Routed IHP layout of run 18, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+pins). `runs/asap7_layout.png` shows ASAP7 run 18 the same way.
 
-Both levels are signed off by run 17, made with the flow of commit 0170781. `signoff run` in
-full, in `func` and `shift`, gave `SIGNOFF PASS frec_sg13g2` and `SIGNOFF PASS frec_asap7`,
-and the project's own checks pass on both final databases (scan flush, four-state run, row
+Both levels are signed off by run 18, which is `make signoff` on a clean checkout of commit
+85e19b7. It built both levels from the RTL to GDS, ECO rounds included, and `signoff run` in
+full, in `func` and `shift`, gave `SIGNOFF PASS frec_asap7` and `SIGNOFF PASS frec_sg13g2`.
+The project's own checks passed on both final databases (scan flush, four-state run, row
 check, clock insertion and skew, outline and utilization, SLVT share, IR drop within half of
-its limit). The IHP setup slack is only +0.002 ns and the ASAP7 hold slack +2.4 ps. `make
-signoff` has not yet been run end to end from a clean checkout, so the sign-off rests on the
-stage-by-stage runs that `runs/` records. `signoff/pending` is empty.
+its limit). The ASAP7 hold slack is small (+2.5 ps at FF). `signoff/pending` is empty.
 
 ## Targets
 
-Figures name their run (`runs/runs.rst`). All runs since run 6 were made from the RTL of commit
-84cd32f, which is the frozen RTL. Run 17 took the IHP routed database of run 9 (route stage of
-commit 2212366 on the run 7 clock tree) and the ASAP7 routed database of run 15 (clock-tree
-stage of commit 22e8e44 on the run 6 placement, route stage of commit eb9c450) through both
-ECO rounds of commit 0170781 and the final stage of commit c09e678. The stage scripts of these
-commits are unchanged at HEAD. Bench figures come from the `workload` run of the testbench.
+Figures come from run 18 (`runs/signoff_18_clean.rst`, table in `runs/runs.rst`), made by
+`make signoff` from commit 85e19b7, whose RTL, constraints and stage scripts are those of
+HEAD. All runs since run 6 were made from the RTL of commit 84cd32f, which is the frozen RTL.
+Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +86.9 ps, hold +2.4 ps, func and shift (run 17) | setup +0.002 ns, hold +0.044 ns, func and shift (run 17) |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +96.7 ps, hold +2.5 ps, func and shift | setup +0.041 ns, hold +0.044 ns, func and shift |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,446 placed (run 17) | 43,744 placed (run 17) |
+| Cells | about 45,000 / 30,000 | 37,307 placed | 43,746 placed |
 | Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 306, 237 and 201 ps at SS, TT, FF (run 17) | 2.26, 1.44 and 0.99 ns (run 17) |
-| Clock skew, every corner | 80 ps / 0.6 ns | 73.9, 65.0 and 61.6 ps (run 17) | 0.43, 0.28 and 0.19 ns (run 17) |
-| SLVT share | at most 32% of cells | 0.3% (run 17) | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.445% (run 17) | 0.125% (run 17) |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 4.4 ps (run 17) | passes at every corner, within 17 ps (run 17) |
-| DRC, LVS, routing | clean | clean (run 17); ECO route ended without markers | clean (run 17) |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 299, 227 and 192 ps at SS, TT, FF | 2.26, 1.45 and 0.99 ns |
+| Clock skew, every corner | 80 ps / 0.6 ns | 72.4, 59.3 and 55.0 ps | 0.43, 0.29 and 0.19 ns |
+| SLVT share | at most 32% of cells | 0.4% | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.440% | 0.125% |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 5.0 ps | passes at every corner, within 19 ps |
+| DRC, LVS, routing | clean | clean; ECO route ended without markers | clean |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
@@ -52,7 +49,7 @@ size.
 
 The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change: the terms of
 the prefix adders that no later level reads, kept by their `keep` attribute, are removed as
-dead logic by the ECO stage (599 cells on IHP and 1,077 on ASAP7 in run 17). The outline at 60% and 58%
+dead logic by the ECO stage (599 cells on IHP and 1,077 on ASAP7 in run 18). The outline at 60% and 58%
 utilization is 74.30 x 119.34 um (8,867 um2) on ASAP7 and 801.6 x 1,285.2 um (1.030 mm2) on
 IHP. Later RTL changes need a reason from a report, a review or a failing test. Coverage is
 100% of lines and branches and runs in CI.
@@ -64,16 +61,16 @@ IHP. Later RTL changes need a reason from a report, a review or a failing test. 
 | Specification, interface, review table, integration notes (`doc/`) | written; the integration notes give chip straps, exchange budget and the hand-off views |
 | Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
 | RTL (`rtl/`) | frozen; elaborates at `LANES` = 1, 2 and 3 |
-| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3, and on the final netlists of run 17 (sign-off `gatesim`); the `registers` run reads every field bit back both high and low |
-| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in run 17 the `control` class caught 14 of 20 on both levels, at its floor of 70%, and the `all` class 29 of 30. By reading the RTL against the specification, five survivors change nothing at the ports (a clock-gate enable forced on where every gated register also has its own load condition, and the count of the register block, which ends its access on the same edge). Two (`abandon` in the register block, `done_sync` in the register port) show only when a request is withdrawn before `reg_ack`, whose outcome the interface leaves undefined, or at a `cfg_clk` far above its 50 MHz, so no bench check was added for them |
-| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of run 17; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
+| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3, and on the final netlists of run 18 (sign-off `gatesim`); the `registers` run reads every field bit back both high and low |
+| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in run 18 the `control` class caught 14 of 20 on both levels, at its floor of 70%, and the `all` class 29 of 30. By reading the RTL against the specification, five survivors change nothing at the ports (a clock-gate enable forced on where every gated register also has its own load condition, and the count of the register block, which ends its access on the same edge). Two (`abandon` in the register block, `done_sync` in the register port) show only when a request is withdrawn before `reg_ack`, whose outcome the interface leaves undefined, or at a `cfg_clk` far above its 50 MHz, so no bench check was added for them |
+| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of run 18; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
 | Constraints (`constraints/`) | `func` and `shift` for both kits; sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on both kits |
 | Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan, placement, clock tree with padding of early branches, routing, ECO, final stream-out, views |
 | ECO stage (`flow/eco.tcl`) | trims clock skew by swapping tree cells between threshold flavours (`flow/clock_trim.tcl`, ASAP7 only), removes dead logic, buffers `test_mode`, splits tie nets, repairs slew and capacitance (from the extraction, then from placement estimates), setup and hold (hold in `func` with `scan_en` free and in `shift`) from per-corner extraction, reroutes the changed nets and repairs antennas; runs twice, the second round on the first one's database; when the router finds a pin without access (DRT-1231) it starts the round again in a fresh session with that cell's nets rerouted too |
 | Hand-off views (`flow/views.tcl`) | LEF abstract and late and early Liberty at each corner, each corner in a session of its own |
-| Row check (`scripts/row_check.tcl`) | passes on both levels of run 17; its shifted-output case fails as intended |
-| Scan flush, targets, IR half | pass on both levels of run 17 (nine chains, 4,189 flops each) |
-| Full sign-off | both levels signed off by run 17 (`SIGNOFF PASS`); `runs/signoff.csv` holds their figures, written by `signoff run --record`; `make signoff` not yet run end to end |
+| Row check (`scripts/row_check.tcl`) | passes on both levels of run 18; its shifted-output case fails as intended |
+| Scan flush, targets, IR half | pass on both levels of run 18 (nine chains, 4,189 flops each) |
+| Full sign-off | both levels signed off by run 18 (`make signoff` from a clean checkout, 16 of 16 lines passed); `runs/signoff.csv` holds their figures, written by `signoff run --record` on the final databases of run 18 |
 
 ## Tools
 
@@ -101,6 +98,5 @@ A stage is redone when the content of its inputs changes. `make scan-flush`, `ma
 `make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
 6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
 `signoff run` in full and the project's own checks, and prints a line for each. On this
-machine a level takes several hours, most of it in detailed routing. `make signoff` has not yet been
-run end to end from a clean checkout; the runs in `runs/` were made stage by stage with the
-same targets.
+machine run 18 took 2 hours for both levels, most of it in detailed routing and the ECO
+rounds.
