@@ -71,4 +71,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.65
 set clock_wire_layer M5
 set setup_margin 0
-set hold_margin 5
+
+# Hold repair with 5 ps left +2.5 ps at sign-off (run 18), since the ECO's own extraction and
+# the rerouted nets differ from sign-off's by a few ps. Flat timing of an abutted row can also
+# read hold inside a block a few ps worse than the block alone, so 10 ps are repaired.
+set hold_margin 10
