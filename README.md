@@ -23,8 +23,9 @@ its limit). The ASAP7 hold slack is small (+2.5 ps at FF). `signoff/pending` is 
 ## Targets
 
 Figures come from run 18 (`runs/signoff_18_clean.rst`, table in `runs/runs.rst`), made by
-`make signoff` from commit 85e19b7, whose RTL, constraints and stage scripts are those of
-HEAD. All runs since run 6 were made from the RTL of commit 84cd32f, which is the frozen RTL.
+`make signoff` from commit 85e19b7. Its RTL, constraints and stage scripts are those of HEAD
+except for the ASAP7 hold margin of the flow, which commit 6def446 raised from 5 to 10 ps
+after run 18, so an ASAP7 rebuild from HEAD is not yet recorded. All runs since run 6 were made from the RTL of commit 84cd32f, which is the frozen RTL.
 Bench figures come from the `workload` run of the testbench.
 
 | Target | Limit | ASAP7 | IHP |
@@ -84,7 +85,7 @@ The test command is `make test`. It compares the locked limits, validates both s
 configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
 at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check and
-`signoff run --early`. It takes about 13 minutes on this machine.
+`signoff run --early`. It took 7 minutes on this machine for commit 27d8b9a.
 
 The flow runs per kit, for example `make -f flow.mk final KIT=asap7` (also `KIT=sg13g2`).
 Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route`, `eco` and
