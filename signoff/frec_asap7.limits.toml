@@ -95,3 +95,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"   # sample to result, core cycles
 max = 20
+
+# outline at RTL freeze, 74.30 x 119.34 um at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8868

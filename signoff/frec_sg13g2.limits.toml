@@ -95,3 +95,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"   # sample to result, core cycles
 max = 20
+
+# outline at RTL freeze, 801.6 x 1,285.2 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1030217
