@@ -20,6 +20,7 @@ FLOW_ENV := FLOW_KIT=$(KIT) FLOW_BUILD=$(BUILD) TMPDIR=/tmp
 RTL := $(sort $(wildcard rtl/$(KIT)/*.sv rtl/*.sv))
 SETTINGS := flow/open.tcl flow/$(KIT)/kit.tcl
 SDC := constraints/$(KIT)/func.sdc
+SHIFT_SDC := constraints/$(KIT)/shift.sdc
 
 .PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases picture layout-picture FORCE
 
@@ -88,7 +89,8 @@ $(BUILD)/placed.odb: $(BUILD)/keys/place $(BUILD)/global.odb
 
 # floorplan and scan targets
 # The check reads whatever database CHECK_DB names and builds nothing, so CI checks the database
-# that it has just placed. The moved-pin case must fail on the exchange pins.
+# that it has just placed. The moved-pin case must fail on the exchange pins, and the wider die
+# on the outline.
 CHECK_DB ?= $(BUILD)/placed.odb
 CHECK = $(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/floorplan_check.tcl
 
@@ -99,6 +101,9 @@ floorplan-check-cases:
 	CHECK_CASE=tests/cases/floorplan_moved_pin.tcl $(CHECK) > $(BUILD)/logs/floorplan_moved_pin.log 2>&1; \
 	    test $$? -eq 1 && grep -q "^FAIL exchange" $(BUILD)/logs/floorplan_moved_pin.log && \
 	    echo "moved-pin case: exchange check failed as expected"
+	CHECK_CASE=tests/cases/floorplan_wider_die.tcl $(CHECK) > $(BUILD)/logs/floorplan_wider_die.log 2>&1; \
+	    test $$? -eq 1 && grep -q "^FAIL outline" $(BUILD)/logs/floorplan_wider_die.log && \
+	    echo "wider-die case: outline check failed as expected"
 
 # continuous integration
 # Synthesis through global placement, whose stage checks stop on unconstrained endpoints,
@@ -127,3 +132,4 @@ layout-picture: $(BUILD)/final/frec.gds
 # clock tree, routing and stream out
 include flow/backend.mk
 include flow/views.mk
+include flow/handoff.mk

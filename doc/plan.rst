@@ -392,8 +392,12 @@ Modes
    Mode   ``scan_en``  ``test_mode``  Clocks
    =====  ===========  =============  ==========================================================
    func   0            0              ``clk`` 0.943 ns (ASAP7) or 5.714 ns (IHP), ``cfg_clk`` 20 ns
-   shift  1            1              both at 20 ns
+   shift  switching    1              both at 20 ns
    =====  ===========  =============  ==========================================================
+
+In ``shift``, ``scan_en`` is timed as an input of both clocks, so the scan-enable tree, the shift
+paths through the scan inputs and the capture paths through the data inputs are all timed at the
+20 ns test clock.
 
 Setup uncertainty is 3% of each clock's period, hold uncertainty 8 ps on ASAP7 and 50 ps on
 IHP. Timing is signed off with 5% derates, early and late, on cells and nets.
@@ -402,20 +406,25 @@ Floorplan
 =========
 
 The macro is a rectangle whose height is 1.6 times its width. The core holds the cell area of
-the synthesized netlist, counted with the scan twins of the scanned flops, at 60% utilization on
-ASAP7 and 58% on IHP. Fixed margins lie between core and die (1.08 by 0.54 um on ASAP7, 4.8 by
-3.78 um on IHP), and core sizes are rounded to the placement grid.
+the netlist that placement receives, at 60% utilization on ASAP7 and 58% on IHP. That netlist is
+the synthesized one without the cells that drive nothing (the unread terms of the prefix adders
+and the registers that feed only them), and its area is counted with the scan twins of the
+scanned flops. Fixed margins lie between core and die (1.08 by 0.54 um on ASAP7, 4.8 by 3.78 um
+on IHP), and core sizes are rounded to the placement grid.
 
-.. table:: Outline at LANES = 2, from the synthesis of the current RTL
+.. table:: Outline at LANES = 2, from the RTL at freeze
 
-   ======  ==============  ==================  ====================
-   Kit     Cell area       Core area needed    Die
-   ======  ==============  ==================  ====================
-   ASAP7   5,116 um2       8,526 um2           74.30 x 119.34 um
-   IHP     585,413 um2     1,009,332 um2       801.6 x 1,285.2 um
-   ======  ==============  ==================  ====================
+   ======  ==============  ==================  ======================  ===============
+   Kit     Cell area       Core area needed    Die                     Die area
+   ======  ==============  ==================  ======================  ===============
+   ASAP7   5,019 um2       8,365 um2           73.872 x 117.72 um      8,696 um2
+   IHP     580,004 um2     1,000,007 um2       797.76 x 1,277.64 um    1,019,250 um2
+   ======  ==============  ==================  ======================  ===============
 
-The outline is fixed again from each new synthesis until RTL freeze, and locked from then on.
+These dies are fixed in the kit settings, because the chip's array pitch follows them. The
+floorplan stage prints the outline that its netlist needs beside the fixed one, and the floorplan
+check fails on any other die size. The die may not grow past the outline of the first full sign-off
+(8,868 um2 on ASAP7, 1,030,217 um2 on IHP).
 
 Data flows from south to north. Lane 0 takes the west column and lane 1 the east column. Each
 column stacks the units of its lane from south to north (lane front, tail canceller, baseline,
@@ -481,7 +490,10 @@ tree fans out from there through the clock gates.
    limit               350 ps     2.7 ns
    ==================  =========  =========
 
-Skew is at most 80 ps on ASAP7 and 0.6 ns on IHP. The port flops on all four edges are held to
+Skew is at most 80 ps on ASAP7 and 0.6 ns on IHP. It is measured as the spread of the propagated
+``clk`` arrival over the register clock pins, with the extracted parasitics of the routed block, at
+each corner, without the 5% timing derates. The derated figure of sign-off is reported beside it.
+The port flops on all four edges are held to
 the port-skew window of sign-off (ASAP7 5% of the period or 30 ps, IHP 2% or 300 ps, of the mean
 arrival).
 
@@ -509,7 +521,8 @@ macro's insertion delay against its own registers.
    ``scan_*``           30%                  283 ps         1.71 ns
    ===================  ===================  =============  ============
 
-In ``shift`` every port is held to 30% of the 20 ns shift period. Crossings between ``clk`` and
+In ``shift`` every port is held to 30% of the 20 ns shift period, and ``scan_en`` has that budget
+on ``clk`` and on ``cfg_clk``. Crossings between ``clk`` and
 ``cfg_clk`` and the asynchronous resets are bounded to one core period.
 
 Each exchange port has a flop beside its pin, so a sender spends its clock-to-output and the

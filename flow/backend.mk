@@ -8,13 +8,13 @@ eco: $(BUILD)/eco2/eco.odb
 final: $(BUILD)/final/frec.gds
 
 $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/cts.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) flow/cts.tcl)
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/route.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) flow/route.tcl)
 $(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(ECO_SCRIPTS))
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 $(BUILD)/keys/eco2: $(BUILD)/keys/eco FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(ECO_SCRIPTS))
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 $(BUILD)/keys/final: $(BUILD)/keys/eco2 FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) flow/final.tcl)
 

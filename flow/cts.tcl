@@ -40,15 +40,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup at both corners
-# Setup is repaired with scan_en held at 0, the functional view that sign-off times. Left free,
-# it would time the shift enable from clk into the cfg_clk flops.
+# The kit's setup margin covers the loss from this stage's estimate to the routed extraction.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# hold at both corners
-# Hold is repaired with scan_en free, so that the scan chains get their hold buffers too.
-unset_case_analysis [get_ports scan_en]
+# hold at both corners, in each mode
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode func
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -61,6 +60,9 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+read_mode shift
+report_worst_slack -min
+read_mode func
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area

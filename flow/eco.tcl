@@ -14,22 +14,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/routed_$corner.spef
 }
 
-# modes
-# Each mode's file sets the same clocks, case analysis, loads, derates and exceptions, and a delay
-# on every port that the other sets one on (shift also on test_mode, which func holds at 0), so
-# reading one over the other replaces them in place. Delays with a reference pin can't be unset.
-proc read_mode {mode} {
-    read_sdc constraints/$::kit/$mode.sdc
-    set_propagated_clock [all_clocks]
-}
-
-# Hold is judged with scan_en free, so that the shift paths count as well, and then once more
-# with the shift constraints, whose port budgets differ (input minimum 0 on the exchange inputs).
+# worst slacks in both modes, as sign-off times them
 proc worst_slacks {} {
     set setup [sta::worst_slack -max]
-    unset_case_analysis [get_ports scan_en]
     set hold [sta::worst_slack -min]
-    set_case_analysis 0 [get_ports scan_en]
     read_mode shift
     set shift_hold [sta::worst_slack -min]
     read_mode func
@@ -40,7 +28,7 @@ puts [format "routed: worst setup slack %.4g, worst hold slack %.4g, worst shift
     $setup $hold $shift_hold]
 
 # slew and capacitance
-# Both modes hold test_mode, and shift holds scan_en, by case analysis, and a held net gets no
+# Both modes hold test_mode, and func holds scan_en, by case analysis, and a held net gets no
 # slew check. Sign-off judges their nets too, so they are counted with both inputs free.
 proc electrical_misses {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -52,11 +40,15 @@ set electrical [electrical_misses]
 puts "routed: $electrical pins over their slew or capacitance limit"
 
 # dead logic
-# The prefix adders keep every generate and propagate term of every level, and the terms that no
-# later level reads drive nothing. Cells whose outputs drive nothing are removed, and then their
-# drivers in turn. The tree builder's dummy loads (clkload) stay, because they balance the tree.
-proc drives_nothing {inst} {
+# The floorplan stage sweeps cells that drive nothing, and no later stage should leave one. The
+# tree builder's dummy loads (clkload) balance the tree and stay.
+set dead {}
+foreach inst [$block getInsts] {
+    if {[string match clkload* [$inst getName]]} {
+        continue
+    }
     set outputs 0
+    set loaded 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
@@ -64,46 +56,35 @@ proc drives_nothing {inst} {
         incr outputs
         set net [$iterm getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-            return 0
+            set loaded 1
         }
     }
-    return [expr {$outputs > 0}]
-}
-
-set dead {}
-foreach inst [$block getInsts] {
-    if {![string match clkload* [$inst getName]] && [drives_nothing $inst]} {
-        lappend dead $inst
+    if {$outputs && !$loaded} {
+        lappend dead [$inst getName]
     }
 }
-puts "cells that drive nothing: [llength $dead]"
+if {[llength $dead]} {
+    error "[llength $dead] cells drive nothing: [lrange $dead 0 9]"
+}
 
-# tie cells
-# Synthesis gives each module one tie cell, and on IHP it holds the reset pins of every flop
-# without a reset, up to 500 of them, far beyond the slew and fanout limits. The loads are split
-# by location into groups of at most eight, each with a tie cell of its own at its centre.
-set tie_fanout 8
+# tie cells and port buffers
+# Placement splits every tie net and buffers every input port but the clocks. A class left to
+# this stage would be placement's work done after routing, so the stage stops on it.
 set tie_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    set driver ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
-            set driver $iterm
+        if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]
+                && [llength [$net getITerms]] - 1 > 8} {
+            lappend tie_nets [$net getName]
         }
     }
-    if {$driver ne "" && [llength [$net getITerms]] - 1 > $tie_fanout} {
-        lappend tie_nets [$net getName]
-    }
 }
-puts "tie nets over $tie_fanout loads: [llength $tie_nets]"
-
-# port buffers
-# buffer_ports skipped test_mode, since case analysis holds it, so it reached every clock gate
-# straight from its pin. It gets its buffer here, and repair_design builds the fanout tree below
-# it while the case analysis is lifted.
+if {[llength $tie_nets]} {
+    error "[llength $tie_nets] tie nets with more than 8 loads: [lrange $tie_nets 0 9]"
+}
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -113,10 +94,12 @@ foreach bterm [$block getBTerms] {
     set loads [$net getITerms]
     if {[llength $loads] != 1
             || ![[[sta::find_instance [[[lindex $loads 0] getInst] getName]] liberty_cell] is_buffer]} {
-        lappend unbuffered $bterm
+        lappend unbuffered [$bterm getName]
     }
 }
-puts "ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
+if {[llength $unbuffered]} {
+    error "input ports without a buffer: $unbuffered"
+}
 
 # ECO routing
 # The router can stop in pin access with DRT-1231 on a pin of a net that kept its wires, beside
@@ -165,8 +148,7 @@ proc eco_route {options} {
 # repair round
 # Only cells that the repair adds, resizes or moves lose their wires. The rest of the routing
 # stays, and the router completes the changed nets.
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead] || [llength $tie_nets]
-        || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -189,109 +171,13 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead]
     global_route -start_incremental
 
     set swept_nets [dict create]
-    set removed 0
-    while {[llength $dead]} {
-        set drivers {}
-        foreach inst $dead {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
-                    continue
-                }
-                dict set swept_nets [$net getName] {}
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        lappend drivers [$other getInst]
-                    }
-                }
-            }
-        }
-        foreach inst $dead {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
-                    odb::dbNet_destroy $net
-                }
-            }
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-        set dead {}
-        foreach inst [lsort -unique $drivers] {
-            if {![string match clkload* [$inst getName]] && [drives_nothing $inst]} {
-                lappend dead $inst
-            }
-        }
-    }
-    puts "dead logic: $removed cells removed"
-
-    set added_ties 0
-    foreach name $tie_nets {
-        # The dead logic may have taken a tie net's loads, and then its tie cell and net.
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set tie ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set tie [$iterm getInst]
-                set output [[$iterm getMTerm] getName]
-            } else {
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $iterm $x $y]
-            }
-        }
-        if {$tie eq "" || [llength $loads] <= $tie_fanout} {
-            continue
-        }
-        set master [$tie getMaster]
-        set groups {}
-        set columns [expr {int(ceil(sqrt(ceil([llength $loads] / double($tie_fanout)))))}]
-        set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
-        set by_x [lsort -integer -index 1 $loads]
-        for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
-            set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
-            for {set first 0} {$first < [llength $column]} {incr first $tie_fanout} {
-                lappend groups [lrange $column $first [expr {$first + $tie_fanout - 1}]]
-            }
-        }
-        foreach group $groups {
-            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-            # Cell and net take different names, which the netlist readers of sign-off need.
-            set name [$net getName]_tie_$added_ties
-            set inst [odb::dbInst_create $block $master ${name}_cell]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            set group_net [odb::dbNet_create $block $name]
-            [$inst findITerm $output] connect $group_net
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $group_net
-            }
-            incr added_ties
-        }
-        dict set swept_nets [$net getName] {}
-        odb::dbInst_destroy $tie
-    }
-    puts "tie cells: [llength $tie_nets] nets split over $added_ties tie cells"
-    foreach bterm $unbuffered {
-        set name [$bterm getName]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${name}_buffer -location \
-            [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    }
     # Nets over a limit are repaired with both held inputs free, first from the extraction and
     # then with parasitics estimated from placement for every net. A new net, such as the one
-    # below a new port buffer, has no extracted parasitics and reads as a bare pin load (ASAP7
+    # below a new buffer, has no extracted parasitics and reads as a bare pin load (ASAP7
     # run 15: 2 slew misses seen, 146 at sign-off), while the estimate misses long routed nets
     # (ASAP7 run 16: 38 pins at 340 ps behind one buffer, none in the estimate). The extraction
     # is then read again for timing.
-    if {[llength $unbuffered] || $electrical} {
+    if {$electrical} {
         unset_case_analysis [get_ports {scan_en test_mode}]
         repair_design
         estimate_parasitics -placement
@@ -305,9 +191,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead]
     if {$setup < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }
-    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports scan_en]
     read_mode shift
     repair_timing -hold -hold_margin $hold_margin
     read_mode func
@@ -325,6 +209,18 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical || [llength $dead]
             lappend changed $inst
         }
     }
+    set added 0
+    set resized 0
+    foreach inst $changed {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    puts "eco: $added cells added, $resized resized, [expr {[llength $changed] - $added - $resized}] moved"
+
     # The router recomputes pin access beside a new or moved cell, and an old wire into an
     # unchanged neighbour can then end where no access point is left (DRT-1231 on ASAP7). The
     # nets of the cells that abut a changed one in its row are rerouted as well.

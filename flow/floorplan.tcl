@@ -6,6 +6,69 @@ if {$remove_synthesis_buffers} {
     remove_buffers
 }
 
+# dead logic
+# The prefix adders keep every generate and propagate term of every level through mapping, and
+# the terms that no later level reads drive nothing. Such cells are removed here, and then their
+# drivers in turn, so that the outline and placement see only cells that serve the function.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set dead {}
+foreach inst [$block getInsts] {
+    if {[drives_nothing $inst]} {
+        lappend dead $inst
+    }
+}
+set removed 0
+while {[llength $dead]} {
+    set drivers {}
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                odb::dbNet_destroy $net
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers [$other getInst]
+                }
+            }
+        }
+    }
+    foreach inst $dead {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    set dead {}
+    foreach inst [lsort -unique $drivers] {
+        if {[drives_nothing $inst]} {
+            lappend dead $inst
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "dead logic: $removed cells removed"
+
 # cell area with the scan flops that the scan stage puts in
 set scan_twin [dict create {*}$scan_masters]
 set area_of [dict create]
@@ -21,15 +84,20 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is sized so that the core, inside fixed margins, holds the cell area at the kit's
-# utilization with the die 1.6 times as high as wide.
+# The die is fixed in the kit settings, because the chip's array pitch depends on it. The size
+# that this netlist needs, a core holding the cell area at the kit's utilization inside the fixed
+# margins with the die 1.6 times as high as wide, is printed beside it.
 set b [expr {2 * $margin_y + 2 * $aspect * $margin_x}]
 set c [expr {4 * $margin_x * $margin_y - $cell_area / $utilization}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {round(($die_width - 2 * $margin_x) / $grid_x) * $grid_x}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set core_height [expr {round($cell_area / $utilization / $core_width / $grid_y) * $grid_y}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set needed_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set needed_core_width [expr {round(($needed_width - 2 * $margin_x) / $grid_x) * $grid_x}]
+set needed_core_height [expr {round($cell_area / $utilization / $needed_core_width / $grid_y) * $grid_y}]
+puts [format "needed outline %.3f x %.3f um at utilization %.2f" [expr {$needed_core_width + 2 * $margin_x}] \
+    [expr {$needed_core_height + 2 * $margin_y}] $utilization]
+
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]

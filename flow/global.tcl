@@ -12,7 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # port buffers
+# buffer_ports skips test_mode, which case analysis holds, so it gets its buffer beside its pin.
 buffer_ports -buffer_cell $port_buffer
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer -location \
+    [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
 
 # global placement
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven

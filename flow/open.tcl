@@ -45,6 +45,19 @@ dict for {path module} $module_of {
     }
 }
 
+# modes
+# Each mode's file sets the same clocks, loads, derates and exceptions, and a delay on every port
+# that the other sets one on, so reading one over the other replaces them in place. Delays with a
+# reference pin can't be unset. Only func holds scan_en, so its case analysis is lifted before
+# shift is read, and func's own setting holds it again.
+proc read_mode {mode} {
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    read_sdc constraints/$::kit/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
 proc in_synchronizer {name} {
     foreach prefix $::synchronizers {
         if {[string first $prefix $name] == 0} {

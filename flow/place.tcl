@@ -12,7 +12,73 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # design rules
+# A net held by case analysis gets no slew check, so scan_en and test_mode are freed while their
+# buffer trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# tie cells
+# Synthesis gives each module one tie cell, and on IHP it holds the reset pins of every flop
+# without a reset, up to 500 of them, far beyond the slew and fanout limits. The loads are split
+# by location into groups of at most eight, each with a tie cell of its own at its centre.
+set tie_fanout 8
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set tie ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+            set output [[$iterm getMTerm] getName]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {$tie ne "" && [llength $loads] > $tie_fanout && ![llength [$net getBTerms]]} {
+        lappend tie_nets [list $net $tie $output $loads]
+    }
+}
+
+set added_ties 0
+foreach entry $tie_nets {
+    lassign $entry net tie output loads
+    set master [$tie getMaster]
+    set groups {}
+    set columns [expr {int(ceil(sqrt(ceil([llength $loads] / double($tie_fanout)))))}]
+    set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+    set by_x [lsort -integer -index 1 $loads]
+    for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
+        set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
+        for {set first 0} {$first < [llength $column]} {incr first $tie_fanout} {
+            lappend groups [lrange $column $first [expr {$first + $tie_fanout - 1}]]
+        }
+    }
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        # Cell and net take different names, which the netlist readers of sign-off need.
+        set name [$net getName]_tie_$added_ties
+        set inst [odb::dbInst_create $block $master ${name}_cell]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block $name]
+        [$inst findITerm $output] connect $group_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        incr added_ties
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+}
+puts "tie cells: [llength $tie_nets] nets split over $added_ties tie cells"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -40,11 +40,14 @@ report_tns
 report_worst_slack -min
 
 # repair at global route
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode func
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
@@ -139,5 +142,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+read_mode shift
+report_worst_slack -min
+read_mode func
 report_design_area
 write_db $build/routed.odb

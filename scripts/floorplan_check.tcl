@@ -44,6 +44,9 @@ if {$property eq "NULL"} {
         [format "%.3f at the floorplan against %.2f, %.3f placed" $sized_utilization $utilization \
             [expr {$placed_area / $core_area}]]
 }
+lassign $die_size fixed_width fixed_height
+result outline [expr {[$die dx] == round($fixed_width * $dbu) && [$die dy] == round($fixed_height * $dbu)}] \
+    [format "%.3f x %.3f um against the fixed %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
 set ratio [expr {$die_height / $die_width}]
 result aspect [expr {abs($ratio - $aspect) <= 0.01}] \
     [format "%.2f x %.2f um, height %.3f times the width against %.2f" $die_width $die_height $ratio $aspect]

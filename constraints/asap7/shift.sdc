@@ -11,8 +11,7 @@ set_clock_uncertainty -setup 600 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # scan shift mode
-# flops take scan data
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left switching, so that both shift and capture are timed at the test clock
 # clock gates held open
 set_case_analysis 1 [get_ports test_mode]
 
@@ -48,6 +47,9 @@ set_input_delay {*}$port -max 6000 $port_in
 set_input_delay {*}$port -min 0 $port_in
 set_output_delay {*}$port -max 6000 $port_out
 set_output_delay {*}$port -min 0 $port_out
+# scan_en also reaches the cfg_clk chain, so it has a budget on that clock too
+set_input_delay {*}$port -max 6000 -add_delay [get_ports scan_en]
+set_input_delay {*}$port -min 0 -add_delay [get_ports scan_en]
 
 # clock-domain crossings
 set into_core [get_pins {u_regs/u_req_sync/meta*/D u_regs/bus_write*/D u_regs/bus_read*/D u_regs/bus_addr*/D u_regs/bus_wdata*/D}]

@@ -29,6 +29,7 @@ set slvt_pattern *_ASAP7_75t_SL
 set site asap7sc7p5t
 set utilization 0.60
 set aspect 1.6
+set die_size {73.872 117.72}
 set grid_x 0.432
 set grid_y 0.54
 set margin_x 1.08
@@ -70,7 +71,9 @@ set port_buffer BUFx4_ASAP7_75t_L
 # placement
 set place_density 0.65
 set clock_wire_layer M5
-set setup_margin 0
+# The worst setup slack moved by 3 ps from the tree stage's estimate to the routed extraction
+# (run 19: 94.9 to 92.0 ps), so 5 ps are repaired beyond zero.
+set setup_margin 5
 
 # Hold repair with 5 ps left +2.5 ps at sign-off (run 18), since the ECO's own extraction and
 # the rerouted nets differ from sign-off's by a few ps. Flat timing of an abutted row can also

@@ -14,6 +14,7 @@ set slvt_pattern {}
 set site CoreSite
 set utilization 0.58
 set aspect 1.6
+set die_size {797.76 1277.64}
 set grid_x 0.48
 set grid_y 7.56
 set margin_x 4.8
@@ -58,5 +59,8 @@ set port_buffer sg13g2_buf_4
 # placement
 set place_density 0.65
 set clock_wire_layer Metal4
-set setup_margin 0
+# The worst setup slack fell by 0.17 ns from the tree stage's estimate to the routed extraction
+# (run 18: +0.14 to -0.032 ns, with repair at global route between), so 0.2 ns are repaired
+# beyond zero at the tree and at global route.
+set setup_margin 0.2
 set hold_margin 0.03
