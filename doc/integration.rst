@@ -1,11 +1,14 @@
-=================
-Integration notes
-=================
+======================
+FREC integration notes
+======================
 
-FREC is placed in an east-west row of abutted instances: 32 on the ASAP7 chip and 8 on the
-IHP SG13G2 chip. Abutted instances join their neighbour pins without routing, share their
-supply straps, and take the same core clock from the chip's trunk, which drops between array
-positions at the southwest corner of each instance.
+FREC is placed in an east-west row of abutted instances, 32 on the ASAP7 chip and 8 on the IHP
+SG13G2 chip. Abutted instances join their neighbour pins without routing and share their supply
+straps. Each instance takes the core clock at its southwest corner, where the chip's clock trunk
+drops between array positions, and the register-port clock under its spine.
+
+The figures below come from the latest sign-off runs, run 19 for ASAP7 and run 18 for IHP, and
+each table names the run that it is taken from.
 
 Row requirements
 ================
@@ -17,48 +20,162 @@ The chip must meet these rules for the results to be those of the specification:
   on IHP 40 of every 43.75.
 * The end instances of a row tie ``west_in_amp``, ``west_in_valid`` (west end) and
   ``east_in_amp``, ``east_in_valid`` (east end) to zero.
-* The core clock reaches every instance of a row with the same insertion delay, within the
-  skew share of the exchange budget below.
+* The core clock reaches adjacent instances within the skew share of the exchange budget below.
 
 A lane that breaks the frame rules still gives defined results, as the specification states,
 and reports the break in ``STATUS``.
+
+Clock
+=====
+
+``clk`` enters on the south edge at the west end, with ``rst_n`` beside it, and ``cfg_clk``
+enters on the south edge under the spine. The abstract obstructs all layers that the block uses
+over its whole outline, and the chip reaches both pins from the south, outside the outline.
+
+.. table:: Clock pins, from the LEF and Liberty models of ASAP7 run 19 and IHP run 18
+
+   ===========  =====  ======  ==========================  ===========================
+   Pin          Kit    Layer   x from the west edge        Capacitance, slow to fast
+   ===========  =====  ======  ==========================  ===========================
+   ``clk``      ASAP7  M3      1.080 to 1.098 um           14.0 to 14.9 fF
+   ``clk``      IHP    Metal2  4.70 to 4.90 um             145 to 150 fF
+   ``cfg_clk``  ASAP7  M3      34.596 to 34.614 um         5.9 to 6.8 fF
+   ``cfg_clk``  IHP    Metal2  378.14 to 378.34 um         55 to 60 fF
+   ===========  =====  ======  ==========================  ===========================
+
+Insertion delay
+---------------
+
+.. table:: ``clk`` insertion, ASAP7 run 19 (limits 350 ps insertion, 80 ps skew)
+
+   ======  ============  ======================  ==========  =======  ======================
+   Corner  Mean arrival  Registers, rising edge  Latest      Skew     Model arcs, rising
+   ======  ============  ======================  ==========  =======  ======================
+   SS      255.4 ps      218.1 to 289.6 ps       301.7 ps    73.9 ps  205.8 to 250.5 ps
+   TT      190.2 ps      164.7 to 217.2 ps       228.0 ps    58.7 ps  159.3 to 192.0 ps
+   FF      154.6 ps      133.9 to 182.8 ps       192.4 ps    54.8 ps  131.7 to 164.4 ps
+   ======  ============  ======================  ==========  =======  ======================
+
+.. table:: ``clk`` insertion, IHP run 18 (limits 2.7 ns insertion, 0.6 ns skew)
+
+   =======  ============  ======================  ==========  =======  ======================
+   Corner   Mean arrival  Registers, rising edge  Latest      Skew     Model arcs, rising
+   =======  ============  ======================  ==========  =======  ======================
+   slow     2.037 ns      1.83 to 2.26 ns         2.26 ns     0.43 ns  1.633 to 1.857 ns
+   typical  1.303 ns      1.16 to 1.45 ns         1.45 ns     0.29 ns  1.069 to 1.233 ns
+   fast     0.892 ns      0.80 to 0.99 ns         0.99 ns     0.19 ns  0.768 to 0.884 ns
+   =======  ============  ======================  ==========  =======  ======================
+
+The mean arrival is the average that sign-off takes over the register clock pins, each midway
+between its early and late arrival. The port budgets of the constraints count from it. The
+register arrivals, the latest arrival on either edge and the skew come from the project's target
+check with sign-off's parasitics. That check reads the constraints with their 5% derates, and the
+spread between the earliest and latest register includes them. All of these figures start from
+an ideal edge at the input of the driving cell that the constraints place on ``clk``
+(``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``).
+
+The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
+models. They start at the pin itself, with no driver and no derates, on the parasitics of the
+flow's extraction. On IHP much of the gap between the two sets of figures is the delay of the
+constraints' driver into the 145 fF of the pin. The chip's trunk is timed to the pin, with the
+pin capacitance above as its load, and the block's insertion is then added from the models.
+
+The mean ``cfg_clk`` arrival is 130.0, 96.3 and 77.4 ps at SS, TT and FF on ASAP7 (run 19) and
+0.790, 0.504 and 0.343 ns at slow, typical and fast on IHP (run 18).
+
+Skew between instances
+----------------------
+
+A sender holds its exchange outputs for 6% of the period past its mean clock arrival, and a
+receiver counts on only 3% of it. The remaining 3% of the period (28.4 ps on ASAP7, 0.172 ns on
+IHP) is the share for the difference in mean clock arrival between two adjacent instances.
+
+All instances have the same tree, and at one corner the insertion of two instances differs only
+by on-chip variation. The 5% derates cover that variation in sign-off, in the Liberty models and
+in the row check. The block's insertion spread between instances therefore takes none of the
+share, and the whole share is left to the chip's trunk. The difference in ``clk`` arrival
+between the ``clk`` pins of adjacent instances must stay within 28.4 ps on ASAP7 and 0.172 ns on
+IHP at every corner. The chip has no wire between abutted pins in which to add hold delay, and
+this is a requirement on the chip's clock distribution.
+
+In setup, each side keeps its half of the period with the 3% setup uncertainty of its
+constraints, while flat timing counts the uncertainty once. The same 3% is therefore left for a
+receiver whose clock comes early.
 
 Exchange budget
 ===============
 
 An exchange path runs from a flop beside the sender's pin, through the abutted pins, to a flop
-beside the receiver's pin. Both ends see the same insertion delay, so the budgets count from
-the mean clock arrival at the registers.
+beside the receiver's pin. The functional constraints of both kits set these budgets on the
+``west_*`` and ``east_*`` ports, counted from the mean clock arrival at the registers.
 
-.. table:: Exchange budget, percent of the clk period
+.. table:: Exchange budget in ``func``
 
-   ========================  =======  =========  ==========
-   Item                      Share    ASAP7      IHP
-   ========================  =======  =========  ==========
-   sender, setup             50%      472 ps     2.86 ns
-   receiver, setup           50%      472 ps     2.86 ns
-   sender output held        6%       57 ps      0.34 ns
-   receiver hold credit      3%       28 ps      0.17 ns
-   skew between instances    3%       28 ps      0.17 ns
-   ========================  =======  =========  ==========
+   ==============================  =====  ========  ========  =============================
+   Item                            Share  ASAP7     IHP       Constraint
+   ==============================  =====  ========  ========  =============================
+   sender output, valid within     50%    471.5 ps  2.857 ns  output delay, max
+   receiver input, arrival within  50%    471.5 ps  2.857 ns  input delay, max
+   sender output held              6%     56.6 ps   0.343 ns  output delay, min, negative
+   receiver hold credit            3%     28.2 ps   0.171 ns  input delay, min
+   skew between instances          3%     28.4 ps   0.172 ns  the difference of the two above
+   ==============================  =====  ========  ========  =============================
 
-The sender holds each output for at least 6% of the period past its mean clock arrival, and the
-receiver counts on at most 3%, which leaves 3% of the period for clock skew between adjacent
-instances. The chip has no wire in which to add hold delay, so this skew share is a
-requirement on the chip's clock distribution.
+The row check times three abutted instances flat, with the same ``clk`` arrival at the three
+``clk`` pins, and again from the Liberty models. Its worst exchange slacks are the margins that
+the built block leaves when the instances see no difference in clock arrival.
+
+.. table:: Exchange slack of the three-instance row, ASAP7 run 19 and IHP run 18
+
+   =====================================  ==================  ==================
+   Figure                                 ASAP7               IHP
+   =====================================  ==================  ==================
+   worst setup slack, flat                534.0 ps at SS      2.998 ns at slow
+   worst hold slack, flat                 85.9 ps at FF       0.537 ns at fast
+   largest difference, models to flat     8.8 ps              0.019 ns
+   limit of the difference, 5% of period  47.2 ps             0.286 ns
+   =====================================  ==================  ==================
+
+The models hold only for the drivers and loads that the constraints assume at the ports.
+
+.. table:: Chip-side drivers and loads assumed by the constraints
+
+   ===========================  =====================  ================
+   Port                         ASAP7                  IHP
+   ===========================  =====================  ================
+   inputs, driven by            ``BUFx4_ASAP7_75t_L``  ``sg13g2_buf_4``
+   exchange outputs, load       4 fF                   10 fF
+   other outputs, load          10 fF                  20 fF
+   ===========================  =====================  ================
 
 Power
 =====
 
-The block's supply pins are its top straps: M6 horizontal straps on ASAP7 and Metal5 horizontal
-straps on IHP. The chip feeds them where its own straps, on M7 (ASAP7) or TopMetal1 (IHP),
-cross them. Strap offsets are the same in every instance, so straps of abutted instances join.
-The static IR drop limit is 2% per rail on ASAP7 and 3% on IHP. The block aims at half of it,
-measured from the crossings, and leaves the other half to the chip's drop down to the crossings.
+The block's supply pins are its top horizontal straps, M6 on ASAP7 and Metal5 on IHP. The
+straps run the full width of the die, and their offsets are the same in all instances, so that
+the straps of abutted instances join. There is no ring.
 
-The power analysis of the block assumes the chip straps below. The chip's straps run north to
-south over the macro, VDD and VSS alternating, and the block is fed only where they cross its
-own top straps of the same net.
+.. table:: Block power grid
+
+   =====  ==============  ==========  ========  ====================  =============
+   Kit    Layer           Direction   Width     Pitch                 Gap in a pair
+   =====  ==============  ==========  ========  ====================  =============
+   ASAP7  M1, M2 rails    horizontal  0.018 um  row edges, 0.54 um
+   ASAP7  M5              vertical    0.12 um   5.4 um for a pair     0.072 um
+   ASAP7  M6, pins        horizontal  0.288 um  5.4 um for a pair     0.096 um
+   IHP    Metal1 rails    horizontal  0.44 um   row edges, 7.56 um
+   IHP    Metal4          vertical    2.2 um    50.4 um for a pair    2.2 um
+   IHP    Metal5, pins    horizontal  2.2 um    50.4 um for a pair    2.2 um
+   =====  ==============  ==========  ========  ====================  =============
+
+In the LEF of run 19 the lowest ASAP7 pair has VSS at y = 0.909 to 1.197 um and VDD at
+y = 1.293 to 1.581 um. In the LEF of run 18 the lowest IHP pair has VSS at y = 14.86 to
+17.06 um and VDD at y = 19.26 to 21.46 um. Each pair repeats at its pitch up to the north edge.
+
+The chip feeds the block where its own straps, on M7 (ASAP7) or TopMetal1 (IHP), cross the top
+straps. The power analysis of the block assumes the chip straps below, running north to south
+over the macro with VDD and VSS alternating. The block is fed only where a chip strap crosses a
+top strap of the same net, at 154 points per net on ASAP7 (run 19) and 208 on IHP (run 18).
 
 .. table:: Chip straps over the macro
 
@@ -73,29 +190,203 @@ The offsets repeat at the pitch across the whole macro width. A chip whose strap
 or offset so that fewer crossings fall on the macro, must show that its own drop plus the
 block's stays within the limit.
 
-Hand-off views
-==============
+The specification's static IR-drop limit is split between the levels, since their drops add.
+The block keeps its drop from the crossings within half of the limit, and the other half is the
+chip's, from its supply down to the crossings. The drop is a share of the typical supply, 0.7 V
+on ASAP7 and 1.2 V on IHP, and applies to each rail.
 
-``make views KIT=asap7`` (or ``KIT=sg13g2``) writes the LEF abstract and the Liberty models of
-the routed block under ``build/KIT/views/``. The netlist, DEF, GDS and SPEF come from the final
-stage under ``build/KIT/final/``, and the constraints by mode are ``constraints/KIT/func.sdc``
-and ``constraints/KIT/shift.sdc``.
+.. table:: Static IR drop per rail
 
-.. table:: Liberty models
+   =======================================  ======================  ======================
+   Figure                                   ASAP7                   IHP
+   =======================================  ======================  ======================
+   limit of the specification               2%                      3%
+   block's share, from the crossings        1% (7 mV)               1.5% (18 mV)
+   chip's share, down to the crossings      1% (7 mV)               1.5% (18 mV)
+   block's drop, worst rail                 0.433% (3.03 mV, VSS)   0.125% (1.50 mV, VSS)
+   run                                      19                      18
+   =======================================  ======================  ======================
 
-   ======  ==========================  ==============================
-   Kit     Corner                      Files
-   ======  ==========================  ==============================
-   ASAP7   SS, TT, FF                  ``frec_SS.lib``, ``frec_SS_early.lib``, and so on
-   IHP     slow, typical, fast         ``frec_slow.lib``, ``frec_slow_early.lib``, and so on
-   ======  ==========================  ==============================
+The block's power is measured by sign-off at the typical corner, on the activity of the
+testbench's sustained workload, in which each lane takes one sample per cycle.
 
-Each corner is written in a session that loads only that corner, with the clock ports
-undriven, so the chip's own clock driver is not counted twice. The models already carry the
-block's 5% on-chip variation. The late model has the latest clock-to-output arcs and is read
-with ``read_liberty -max``. The early model has the earliest and is read with
-``read_liberty -min``. Their setup and hold checks assume a late capture clock and early data.
-The chip must not derate the FREC arcs again.
+.. table:: Power at the typical corner on the workload
 
-The supply pins of the abstract are the top straps alone (M6 on ASAP7, Metal5 on IHP), where
-the chip's straps connect.
+   ===============================  ==================  ==================
+   Figure                           ASAP7, run 19       IHP, run 18
+   ===============================  ==================  ==================
+   total                            18.51 mW            78.07 mW
+   clock network                    5.83 mW             32.58 mW
+   leakage                          0.053 mW            0.010 mW
+   supply current                   26.4 mA at 0.7 V    65.1 mA at 1.2 V
+   ===============================  ==================  ==================
+
+Resets and register port
+========================
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low and may be
+driven asynchronously, because each is taken into its clock domain by a reset synchronizer. The
+constraints bound both to one core period from the pin and give them no hold check. Each reset
+must be held low for at least five cycles of its clock with the clock running. Either reset can
+be used alone. Their timing and effect are given in the FREC design specification, section
+Resets.
+
+An instance in core reset drives ``res_valid`` and both exchange valids low. Its neighbours then
+count its edge cells as zero, as at a tied-off end of the row. After the reset each lane starts
+at the next frame marker with its cells' state taken as zero.
+
+The register port is a four-phase request and acknowledge handshake on ``cfg_clk`` (50 MHz,
+asynchronous to ``clk``). The ``reg_*`` inputs and outputs have a budget of 8 ns on ``cfg_clk``.
+``reg_ack`` rises within 10 ``cfg_clk`` cycles of ``reg_req``. The handshake, the register map
+and the outcome of requests that meet resets are given in the FREC interface, sections Register
+handshake and Where requests and events meet.
+
+Scan
+====
+
+Every flop is on a scan chain except the 16 flops of the reset and clock-domain synchronizers.
+Eight chains serve ``clk`` and a ninth serves ``cfg_clk``. The clk flops are cut into eight
+stripes of equal count from west to east. Chain ``k`` (0 to 7) runs north through the west half
+of stripe ``k`` and back south through its east half, and its ``scan_in[k]`` and ``scan_out[k]``
+lie on the south edge under the stripe. Chain 8 holds the register-port flops, and its pins lie
+under the spine beside ``scan_en`` and ``test_mode``.
+
+.. table:: Scan chains, ASAP7 run 19 and IHP run 18
+
+   =====  ===========  ======  ===========================
+   Chain  Clock        Flops   ASAP7 ``scan_out``
+   =====  ===========  ======  ===========================
+   0      ``clk``      518     as shifted in
+   1      ``clk``      518     as shifted in
+   2      ``clk``      519     inverted
+   3      ``clk``      518     as shifted in
+   4      ``clk``      518     as shifted in
+   5      ``clk``      519     inverted
+   6      ``clk``      518     as shifted in
+   7      ``clk``      519     inverted
+   8      ``cfg_clk``  42      as shifted in
+   =====  ===========  ======  ===========================
+
+The ASAP7 scan flops pass their ``QN`` output to the next flop, and a chain with an odd number of
+flops returns the complement of what was shifted in. The IHP chains return their input
+unchanged.
+
+.. table:: Scan and test ports
+
+   ====================  ===  ===========================  ========================  ==========================
+   Port                  Dir  Clock                        ``func``                  ``shift``
+   ====================  ===  ===========================  ========================  ==========================
+   ``scan_in[0..7]``     in   ``clk``                      input 30%                 input 6 ns
+   ``scan_out[0..7]``    out  ``clk``                      output 30%                output 6 ns
+   ``scan_in[8]``        in   ``cfg_clk``                  input 6 ns                input 6 ns
+   ``scan_out[8]``       out  ``cfg_clk``                  output 6 ns               output 6 ns
+   ``scan_en``           in   ``clk`` and ``cfg_clk``      held at 0                 input 6 ns on both clocks
+   ``test_mode``         in                                held at 0                 held at 1
+   ====================  ===  ===========================  ========================  ==========================
+
+In ``shift`` both clocks run at the 20 ns test period, and each port has 30% of it (6 ns).
+``test_mode`` opens all clock gates. The test sequence is:
+
+1. Run ``clk`` and ``cfg_clk`` at 20 ns. Hold ``rst_n`` and ``cfg_rst_n`` low for at least five
+   cycles, release them, and wait four more cycles. The synchronizers are not scanned, so both
+   resets stay high through shift and capture.
+2. Raise ``test_mode`` and keep it high through shift and capture.
+3. Shift with ``scan_en`` high. A full load takes 519 cycles (10.4 us).
+4. Capture with ``scan_en`` low for the capture cycles, then raise it again to unload while the
+   next pattern loads.
+5. After the test, lower ``scan_en`` and ``test_mode`` and apply both resets before functional
+   use, because the scanned flops, the coefficients among them, hold scan data.
+
+The flush of all nine chains is simulated on the final netlist (``make scan-flush``). The
+simulation holds ``scan_en`` and ``test_mode`` high, shifts zeros through the chains and then a
+random pattern, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the
+rising edge, with both clocks in phase. It passed in runs 18 and 19 with the lengths above.
+Capture is not simulated. Runs 18 and 19 signed off ``shift`` with ``scan_en`` held high. The
+shift constraints now leave ``scan_en`` switching, so that capture at the test clock is timed
+too, and no sign-off run has used them yet.
+
+Hand-off
+========
+
+``make handoff KIT=asap7`` (or ``KIT=sg13g2``) writes the hand-off of the routed block into
+``build/KIT/handoff/``. The file names below are those of the manifest, with ``CORNER`` standing
+for SS, TT and FF on ASAP7 and slow, typical and fast on IHP.
+
+.. table:: Hand-off files
+
+   =========================  ================================================  ==========================================
+   File                       Contents                                          Use
+   =========================  ================================================  ==========================================
+   ``frec.gds``               layout of the block, top cell ``frec``, with the  merged into the chip's stream at the
+                              kit's cells                                       LEF's origin
+   ``frec.lef``               abstract with outline, signal pins, supply pins   chip floorplan, placement and routing
+                              on the top straps and obstructions
+   ``frec_CORNER.lib``        late timing model of the corner                   ``read_liberty -max``
+   ``frec_CORNER_early.lib``  early timing model of the corner                  ``read_liberty -min``
+   ``frec.v``                 netlist of the logic cells, without supply pins   flat timing and gate-level simulation
+   ``frec_physical.v``        netlist with taps, fill and decaps and all        chip LVS
+                              supply connections
+   ``frec_CORNER.spef``       parasitics of the routed block                    ``read_spef -path`` with ``frec.v``
+   ``frec_func.sdc``          constraints of ``func``                           timing of the block alone
+   ``frec_shift.sdc``         constraints of ``shift``                          timing of the block alone
+   ``manifest.txt``           file list with checksums, commit and run          checked before the files are used
+   =========================  ================================================  ==========================================
+
+The LEF gives the signal pins on M3 (south and north) and M4 (west and east) on ASAP7, and on
+Metal2 and Metal3 on IHP. Its supply pins are the top straps alone, where the chip's straps
+connect, and the lower straps stay inside the block under the obstructions. The obstructions
+cover the whole outline on all layers up to M6 or Metal5, and on ASAP7 also on the threshold
+voltage layers.
+
+Each Liberty corner is written in a session that loads only that corner, with the clock ports
+undriven, so that the chip's own clock driver is not counted twice. The models already carry the
+block's 5% on-chip variation. The late model has the latest clock-to-output arcs, and the early
+model the earliest. Their setup and hold checks assume a late capture clock and early data. The
+chip must not derate the FREC arcs again. Each table of the models is a single value, valid for
+the drivers and loads given under Exchange budget.
+
+For flat timing, ``frec.v`` is read with the SPEF of each instance (``read_spef -path``). OpenSTA
+then leaves the ``clk`` and ``cfg_clk`` nets inside each instance without parasitics, because
+the parent's net drives them. The row check (``make row-check``) writes those nets into a SPEF
+of the row instead. For gate-level simulation on ASAP7, note that the kit ships Verilog models
+for its RVT cells only. The LVT and SLVT cells have the same logic, and the four-state run of
+the project uses the RVT models under their names.
+
+The hand-off constraints stand alone. The committed constraints find the mean clock arrival
+through a procedure of the sign-off tool, and the hand-off files have it resolved. They
+constrain one instance and are the contract of its ports. At the chip level the instance is
+timed from the Liberty models or flat.
+
+Not covered
+===========
+
+The hand-off leaves these items to the chip or unchecked:
+
+* LVS. The flow has no LVS stage. On IHP the sign-off check extracts the GDS and compares each
+  pin of each instance with the database, taking the kit's cells as correct. ASAP7 has no LVS
+  deck. There sign-off traces the metal and vias of the GDS to the cell pins and checks that each
+  n-well reaches a tap, and extracts no device. No LVS of ``frec_physical.v`` against
+  ``frec.gds`` has been run.
+* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 18), but not the density
+  rules, and the flow draws no metal fill. The chip must fill the area of the block and check
+  density. On ASAP7 the flow's deck ran on 36 of the 96 windows of the die, and the 11,408
+  markers that it found (run 19) lie in 14 rules that stock blocks break too and were not judged.
+* Antennas. IHP sign-off found no net that breaks an antenna rule (run 18). ASAP7 has no antenna
+  rules. The LEF of neither kit has antenna figures, and a chip antenna check sees no gate or
+  diode area behind the block's pins.
+* Parasitics. The Liberty models and SPEF come from the flow's extraction (OpenRCX with the kit's
+  rules), not from sign-off's. The IHP rules are nominal only, and sign-off takes their
+  capacitance 12% up at slow and 12% down at fast. The row check compares the models with flat
+  timing on the flow's extraction alone.
+* Loads. On IHP two exchange inputs present more than the 10 fF that the constraints put on an
+  exchange output. In the slow model of run 18 ``east_in_amp[14]`` has 13.5 fF and
+  ``east_in_amp[4]`` 11.1 fF. Flat timing of the row sees the real load and agrees with the
+  models within 0.019 ns.
+* Power views. The Liberty models have no power data, and the chip takes the figures under Power.
+  These come from a simulation without cell delays, which leaves glitch power out. The IR drop is
+  static, at the typical corner, with the chip's straps taken as ideal sources at the crossings.
+  Dynamic drop and current density were not analysed.
+* Scan. No model is written for ``shift``. Capture is not simulated, no test patterns were
+  generated and no fault coverage was measured.
+* Rows. The row check times three instances. Full rows of 32 and 8 instances were not timed.
+* Size. Only ``LANES`` = 2 is hardened.

@@ -75,7 +75,8 @@ set clock_wire_layer M5
 # (run 19: 94.9 to 92.0 ps), so 5 ps are repaired beyond zero.
 set setup_margin 5
 
-# Hold repair with 5 ps left +2.5 ps at sign-off (run 18), since the ECO's own extraction and
-# the rerouted nets differ from sign-off's by a few ps. Flat timing of an abutted row can also
-# read hold inside a block a few ps worse than the block alone, so 10 ps are repaired.
-set hold_margin 10
+# The flow's extraction gives the same hold as sign-off's on every endpoint, and hold inside an
+# instance of the flat row equals the block's own. The port budgets count from the register
+# nearest the mean clock arrival over the corners that a session loads, and the flow loads two
+# where sign-off loads one, which left exchange-input hold 3.4 ps better in the flow (run 19).
+set hold_margin 5

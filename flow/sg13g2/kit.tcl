@@ -63,4 +63,8 @@ set clock_wire_layer Metal4
 # (run 18: +0.14 to -0.032 ns, with repair at global route between), so 0.2 ns are repaired
 # beyond zero at the tree and at global route.
 set setup_margin 0.2
+# The flow's extraction reads hold at most 3 ps better than sign-off's, and hold inside an instance
+# of the flat row equals the block's own. The port budgets count from the register nearest the
+# mean clock arrival over the corners that a session loads, which moved exchange-output hold by
+# 29 ps between the flow and sign-off (run 18), so 0.03 ns are repaired.
 set hold_margin 0.03
