@@ -61,7 +61,8 @@
       "+test=neighbours",
       "+test=saturation",
       "+test=registers",
-      "+test=tail_decay"
+      "+test=tail_decay",
+      "+test=withdraw"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,11 +86,12 @@ Register handshake
 The register port is a four-phase request/acknowledge handshake on ``cfg_clk``:
 
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
-   and holds them until ``reg_ack`` rises.
+   and holds them until ``reg_ack`` rises, unless it withdraws the request (see Withdrawn
+   requests).
 2. ``frec`` raises ``reg_ack``. ``reg_rdata`` is valid from the same edge.
 3. The requester drops ``reg_req``.
 4. ``frec`` drops ``reg_ack``. The requester may raise ``reg_req`` again once ``reg_ack`` is
-   low.
+   low and ``reg_req`` has been low at three rising edges of ``cfg_clk``.
 
 ``reg_rdata`` changes only at the edge where ``reg_ack`` rises. It carries the read data of a
 read and zero for a write, and keeps that value until the next acknowledge. ``reg_ack`` rises
@@ -166,6 +167,39 @@ A frame error in the cycle of a write of one to its bit leaves the bit set.
    5     ``t2``  9:0   signed  amplitude-times-time, sample before that
    ====  ======  ====  ======  =====================================
 
+Withdrawn requests
+==================
+
+A request is withdrawn when ``reg_req`` falls before ``reg_ack`` rises. The outcome depends on
+how far the access has gone when the request level falls at the core side.
+
+.. table:: Withdrawn request
+
+   ========================================  =================  =============  ====================
+   Access when ``reg_req`` falls             Write              Read           ``reg_ack``
+   ========================================  =================  =============  ====================
+   not started, the core in reset            not applied        no effect      stays low
+   busy                                      applied at ``Ew``  data dropped   stays low
+   complete, ``reg_ack`` not yet risen       applied at ``Ew``  data dropped   stays low
+   complete, ``reg_ack`` rising at the       applied at ``Ew``  data returned  as in the handshake
+   first edge that samples ``reg_req`` low
+   ========================================  =================  =============  ====================
+
+``reg_rdata`` keeps its value over a request that gets no acknowledge. The request level that
+the port registers at ``C0`` stays high for at least one ``cfg_clk`` cycle, more than three
+``clk`` cycles on both kits, so the core side always sees it. A request registered while the
+core is out of reset is therefore always started, and a withdrawn write is applied. Only a
+request that waits for the end of a core reset can be withdrawn before it starts. Its write is
+not applied if the core stays in reset for two ``cfg_clk`` cycles after ``reg_req`` falls, and
+may or may not be applied if the core leaves reset earlier.
+
+When ``reg_req`` falls, the completion of the withdrawn access can still be on its way to the
+port. The three low edges of step 4 let the completion level fall and pass the port's
+synchronizer. A request raised after fewer edges can be acknowledged by the completion of the
+withdrawn access, with that access's read data. ``reg_write``, ``reg_addr`` and ``reg_wdata``
+keep the values of the withdrawn request until ``reg_req`` rises again, because the core side
+can still sample them in the cycle after the request falls.
+
 Where requests and events meet
 ==============================
 
@@ -187,6 +221,14 @@ Where requests and events meet
    a new frame error
    a request while the core is in reset                   waits, and completes after the core
                                                           leaves reset
+   a request withdrawn before ``reg_ack`` rises           a started write is applied, and
+                                                          ``reg_ack`` stays low unless it rises at
+                                                          the first edge that samples ``reg_req``
+                                                          low (see Withdrawn requests)
+   a request withdrawn while it waits for the end of a    never started, so a write is not applied
+   core reset
+   a request raised again sooner than step 4 of the       not allowed, because it can be
+   handshake allows, after a withdrawal                   acknowledged by the withdrawn access
    a core reset while an access is busy                   completes and is acknowledged once: a
                                                           write is applied or reset, a read returns
                                                           the value before the reset, the default

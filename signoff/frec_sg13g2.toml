@@ -22,7 +22,7 @@ reason = "request level of the register port, taken into the core domain by u_re
 [[crossing]]
 scheme = "qualified"
 from = ["u_port.port_write", "u_port.port_addr", "u_port.port_wdata"]
-reason = "held while the request is high; the write bus loads them only when the synchronized request starts an access"
+reason = "held while the request is high and, after a withdrawal, until the next request; the write bus loads them only when the synchronized request starts an access"
 
 [[crossing]]
 scheme = "synchroniser"

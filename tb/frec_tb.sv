@@ -507,7 +507,9 @@ module frec_tb #(parameter int LANES = 2);
   endfunction
 
   // register port monitor state
-  typedef enum int { ACCESS_IDLE, ACCESS_REQUESTED, ACCESS_REGISTERED, ACCESS_ACKED, ACCESS_DROPPED } access_state_t;
+  typedef enum int {
+    ACCESS_IDLE, ACCESS_REQUESTED, ACCESS_REGISTERED, ACCESS_ACKED, ACCESS_DROPPED, ACCESS_WITHDRAWN
+  } access_state_t;
 
   access_state_t access_state = ACCESS_IDLE;
   bit access_write = 0;
@@ -531,6 +533,12 @@ module frec_tb #(parameter int LANES = 2);
   int rdata_prev = 0;
   bit core_was_in_reset = 1;
   longint acks_seen = 0;
+
+  // a withdrawn request keeps reg_req low for this many rising cfg_clk edges before the next one
+  localparam int WITHDRAW_GAP = 3;
+  bit withdrawn_open = 0;
+  longint fall_edge = -1;
+  longint withdraw_edge = 0;
 
   always @(posedge clk) begin
     inputs_t stimulus;
@@ -621,8 +629,31 @@ module frec_tb #(parameter int LANES = 2);
     merge_copies();
   endfunction
 
+  // out of reset the core side has started the access, and it runs to its end without a completion
+  function automatic void withdraw_access();
+    access_state = ACCESS_WITHDRAWN;
+    withdrawn_open = 1;
+    withdraw_edge = fall_edge;
+    foreach (copies[i])
+      if (!copies[i].st.access.started && copies[i].in_reset()) copies[i].cancel_access();
+  endfunction
+
+  function automatic void close_withdrawn();
+    withdrawn_open = 0;
+    if (cfg_edges - withdraw_edge != WITHDRAW_GAP)
+      fail($sformatf("request registered %0d cfg_clk edges after a withdrawal, planned %0d",
+                     cfg_edges - withdraw_edge, WITHDRAW_GAP));
+    foreach (copies[i]) begin
+      if (copies[i].access_pending()) fail("withdrawn access still open in the model at the next request");
+      copies[i].retire_access();
+    end
+    merge_copies();
+  endfunction
+
   function automatic void register_access();
+    if (withdrawn_open) close_withdrawn();
     access_state = ACCESS_REGISTERED;
+    fall_edge = -1;
     access_c0 = cfg_edges;
     access_k = core_edges;
     access_deadline = cfg_edges + (access_loose ? 17 : 11);
@@ -662,15 +693,22 @@ module frec_tb #(parameter int LANES = 2);
         if (ack && !port_reset_window) fail("reg_ack high with no request registered");
       end
       ACCESS_REGISTERED: begin
+        // reg_ack can still rise at the edge that first samples reg_req low, and shows here one edge later
+        if (!reg_req && fall_edge < 0) fall_edge = cfg_edges;
         if (ack) begin
           acknowledge(rdata);
           if (!reg_req) begin
             access_state = ACCESS_DROPPED;
-            access_drop_edge = cfg_edges;
+            access_drop_edge = fall_edge;
           end
+        end else if (fall_edge >= 0 && cfg_edges > fall_edge) begin
+          withdraw_access();
         end else if (cfg_edges >= access_deadline) begin
           fail($sformatf("no reg_ack for the request registered at cfg_clk edge %0d", access_c0));
         end
+      end
+      ACCESS_WITHDRAWN: begin
+        if (ack) fail($sformatf("reg_ack rose for the request withdrawn at cfg_clk edge %0d", withdraw_edge));
       end
       ACCESS_ACKED: begin
         if (!ack) fail("reg_ack fell while reg_req was high");
@@ -1545,6 +1583,124 @@ module frec_tb #(parameter int LANES = 2);
     end
   endtask
 
+  typedef enum int { WITHDRAWN, ACKED_AFTER_FALL, ACKED_BEFORE_FALL } withdraw_outcome_t;
+
+  // reg_req is seen high at the given number of rising edges and then falls, unless reg_ack is already high;
+  // the task returns at the first falling edge at which the next request may rise
+  task automatic withdraw_request(input bit write, input int addr, input int data, input int held,
+                                  output withdraw_outcome_t outcome);
+    longint acks_before;
+    int rdata_before;
+    bit acked_before_fall;
+    acks_before = acks_seen;
+    rdata_before = int'(reg_rdata);
+    reg_write = write;
+    reg_addr = 7'(addr);
+    reg_wdata = 16'(data);
+    reg_req = 1'b1;
+    access_write = write;
+    access_addr = addr;
+    access_data = data;
+    access_loose = 0;
+    access_state = ACCESS_REQUESTED;
+    repeat (held) @(negedge cfg_clk);
+    acked_before_fall = reg_ack;
+    reg_req = 1'b0;
+    repeat (WITHDRAW_GAP) @(negedge cfg_clk);
+    while (reg_ack) @(negedge cfg_clk);
+    if (acked_before_fall) outcome = ACKED_BEFORE_FALL;
+    else if (acks_seen != acks_before) outcome = ACKED_AFTER_FALL;
+    else outcome = WITHDRAWN;
+    if (outcome == WITHDRAWN && int'(reg_rdata) != rdata_before)
+      fail($sformatf("reg_rdata went from %04h to %04h over a withdrawn request", rdata_before, reg_rdata));
+  endtask
+
+  task automatic run_withdraw();
+    withdraw_outcome_t outcome;
+    withdraw_outcome_t last;
+    int held;
+    int addr;
+    int other;
+    int data;
+    int value;
+    int expected;
+    int unacked [2];
+    string kind;
+    neighbour_mode = NEIGHBOURS_LIVE;
+    source.code_style = CODES_PULSES;
+    gap_style = GAPS_ROW;
+    stream_on = 1;
+    cfg_sync();
+    configure_random(0);
+
+    // withdrawal point swept one cfg_clk cycle at a time until the request is acknowledged first
+    unacked = '{0, 0};
+    for (int round = 0; round < 4; round++) begin
+      for (int write = 0; write < 2; write++) begin
+        kind = (write == 1) ? "write" : "read";
+        last = WITHDRAWN;
+        held = 1;
+        do begin
+          addr = cell_word(random_range(0, CELLS - 1), 3);
+          other = cell_word(random_range(0, CELLS - 1), 4);
+          if (write == 1) begin
+            do data = random_range(0, 255); while (data == copies[0].read_word(addr));
+            withdraw_request(1'b1, addr, data, held, outcome);
+            read_reg(addr, value);
+            if (value != data)
+              fail($sformatf("write of %04h to %02h withdrawn after %0d cycles, read back %04h", data, addr, held, value));
+          end else begin
+            do write_reg(other, random_range(0, 4095)); while (copies[0].read_word(other) == copies[0].read_word(addr));
+            expected = copies[0].read_word(other);
+            withdraw_request(1'b0, addr, 0, held, outcome);
+            read_reg(other, value);
+            if (value != expected)
+              fail($sformatf("read of %02h after a read withdrawn after %0d cycles returned %04h, expected %04h", other,
+                             held, value, expected));
+          end
+          $display("%s withdrawn after %0d cycles: %s", kind, held, outcome.name());
+          if (outcome < last) fail($sformatf("%s after %0d cycles follows %s", outcome.name(), held, last.name()));
+          if (outcome == WITHDRAWN) unacked[write]++;
+          last = outcome;
+          held++;
+        end while (outcome != ACKED_BEFORE_FALL && held <= 12);
+        if (outcome != ACKED_BEFORE_FALL) fail("no reg_ack within 12 cycles of a held request");
+      end
+    end
+    if (unacked[0] == 0 || unacked[1] == 0) fail("the sweep never withdrew a read and a write before reg_ack");
+
+    // withdrawn while the core is in reset, so the core side never starts the access
+    stop_stream();
+    reset_length = int'(200.0 / period_ns);
+    for (held = 1; held <= 3; held++) begin
+      for (int write = 0; write < 2; write++) begin
+        kind = (write == 1) ? "write" : "read";
+        inject_core_reset(1);
+        while (!copies[0].in_reset()) @(negedge clk);
+        cfg_sync();
+        addr = cell_word(random_range(0, CELLS - 1), 3);
+        if (write == 1) begin
+          withdraw_request(1'b1, addr, random_range(1, 255), held, outcome);
+          read_reg(addr, value);
+          expected = copies[0].default_word(addr);
+        end else begin
+          withdraw_request(1'b0, addr, 0, held, outcome);
+          read_reg(0, value);
+          expected = 16'h4610 + LANES;
+        end
+        $display("%s withdrawn in core reset after %0d cycles: %s, then read %04h", kind, held, outcome.name(), value);
+        if (outcome != WITHDRAWN) fail($sformatf("%s withdrawn in core reset: %s", kind, outcome.name()));
+        if (value != expected)
+          fail($sformatf("%s withdrawn in core reset after %0d cycles, then read %04h, expected %04h", kind, held, value,
+                         expected));
+        while (copies[0].in_reset()) @(negedge clk);
+      end
+    end
+    stream_on = 1;
+    core_cycles(100);
+    drain();
+  endtask
+
   initial begin : main
     frec_model reference;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1591,6 +1747,7 @@ module frec_tb #(parameter int LANES = 2);
       "saturation": run_saturation();
       "registers": run_registers();
       "tail_decay": run_tail_decay();
+      "withdraw": run_withdraw();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
