@@ -5,7 +5,7 @@ CHECKS_BUILD = build/checks/$(KIT)
 CHECKS_ENV = FLOW_KIT=$(KIT) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) TMPDIR=/tmp
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: scan-flush scan-flush-case targets targets-case ir-half ir-half-case
+.PHONY: scan-flush scan-flush-case targets targets-case ir-half ir-half-case hold-extraction
 
 # scan shift through every chain
 scan-flush:
@@ -47,3 +47,23 @@ ir-half:
 # A drop of 1.4% must fail against the 1% share on ASAP7.
 ir-half-case:
 	! python3 scripts/ir_half.py signoff/frec_asap7.limits.toml tests/cases/ir_half_over.json
+
+# hold at the fast corner from the flow's own extraction of the final database and from sign-off's
+# The flow's extract stage writes its SPEF into a folder of the check's own, beside a link to the
+# database, since it reads both from its build folder.
+HOLD_FAST_asap7 := FF
+HOLD_FAST_sg13g2 := fast_1p32V_m40C
+HOLD_SIGNOFF_SPEF ?= build/signoff/frec_$(KIT)/parasitics/$(HOLD_FAST_$(KIT)).spef
+HOLD_MODULES ?= build/$(KIT)/modules.txt
+HOLD_BUILD = $(CHECKS_BUILD)/hold
+hold-extraction: CHECK_DB = build/$(KIT)/final/frec.odb
+hold-extraction:
+	rm -rf $(HOLD_BUILD)
+	mkdir -p $(HOLD_BUILD)
+	cp $(HOLD_MODULES) $(HOLD_BUILD)/modules.txt
+	ln -s $(abspath $(CHECK_DB)) $(HOLD_BUILD)/frec.odb
+	$(CHECKS_ENV) FLOW_BUILD=$(HOLD_BUILD) FLOW_INPUT=frec.odb SPEF_OUTPUT=flow $(CHECKS_OPENROAD) flow/extract.tcl \
+	    > $(HOLD_BUILD)/extract.log 2>&1 || { tail $(HOLD_BUILD)/extract.log; exit 1; }
+	$(CHECKS_ENV) HOLD_LOGS=$(HOLD_BUILD) HOLD_FLOW_SPEF=$(HOLD_BUILD)/flow_fast.spef HOLD_SIGNOFF_SPEF=$(HOLD_SIGNOFF_SPEF) \
+	    $(CHECKS_OPENROAD) scripts/hold_extraction.tcl > $(HOLD_BUILD)/hold_extraction.log 2>&1; status=$$?; \
+	    cat $(HOLD_BUILD)/hold_extraction.log; exit $$status

@@ -50,6 +50,13 @@ if {[info exists ::env(ROW_CORNER)]} {
         read_liberty -min $early_view
         read_verilog $row
         link_design frec_row3
+    } elseif {$method eq "block"} {
+        foreach library $corner_libraries {
+            read_liberty $library
+        }
+        read_verilog $netlist
+        link_design frec
+        read_spef $spef
     } else {
         foreach library $corner_libraries {
             read_liberty $library
@@ -145,15 +152,44 @@ if {[info exists ::env(ROW_CORNER)]} {
     set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
     set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
     set_propagated_clock [all_clocks]
-    set_case_analysis 0 [get_ports {*_scan_en *_test_mode}]
+    set_case_analysis 0 [get_ports {*scan_en *test_mode}]
 
     # on-chip variation
     # The views carry the block's derates, so only flat timing is derated here.
-    if {$method eq "flat"} {
+    if {$method ne "liberty"} {
         set_timing_derate -early -cell_delay 0.95
         set_timing_derate -late -cell_delay 1.05
         set_timing_derate -early -net_delay 0.95
         set_timing_derate -late -net_delay 1.05
+    }
+
+    # worst hold between registers of one instance, or of the block alone
+    # Exchange paths start in the neighbour, so they are left out by the startpoints.
+    if {$method ne "liberty"} {
+        set instances [expr {$method eq "block" ? "block" : "u_west u_mid u_east"}]
+        set registers [dict create]
+        foreach register [all_registers] {
+            set name [get_full_name $register]
+            set instance [expr {$method eq "block" ? "block" : [lindex [split $name /] 0]}]
+            dict lappend registers $instance $register
+        }
+        foreach instance $instances {
+            if {![dict exists $registers $instance]} {
+                puts "internal $instance hold untimed, no registers"
+                continue
+            }
+            set inside [dict get $registers $instance]
+            set ends [find_timing_paths -from $inside -to $inside -path_delay min]
+            if {![llength $ends]} {
+                puts "internal $instance hold untimed, no path"
+                continue
+            }
+            puts [format "internal %s hold %.4f %d" $instance [get_property [lindex $ends 0] slack] [llength $inside]]
+            report_checks -from $inside -to $inside -path_delay min -format full_clock_expanded
+        }
+    }
+    if {$method eq "block"} {
+        exit 0
     }
 
     # worst slack of each exchange, with a timed path through every receiving pin
@@ -197,7 +233,7 @@ proc result {ok text} {
 }
 
 foreach {corner kind tag} $corner_names {
-    foreach method {liberty flat} {
+    foreach method {liberty flat block} {
         set log $logs/row_${corner}_$method.log
         set status [catch {exec env ROW_CORNER=$corner ROW_METHOD=$method sta -no_init -no_splash -exit \
             -threads 4 [info script] >& $log} message]
@@ -208,6 +244,10 @@ foreach {corner kind tag} $corner_names {
         foreach {line exchange check slack count} [regexp -all -inline -line \
             {^exchange (\S+) (setup|hold) (\S+) (\d+)$} $text] {
             dict set slacks($method) $exchange,$check $slack
+        }
+        foreach {line instance slack count} [regexp -all -inline -line \
+            {^internal (\S+) hold (\S+) (\d+)$} $text] {
+            dict set slacks($method) $instance,internal $slack
         }
         if {$status} {
             result 0 "$corner $method: the session failed, see $log"
@@ -229,6 +269,26 @@ foreach {corner kind tag} $corner_names {
                 [format "%s: slack %.3f %s from the views, %.3f flat, difference %.3f against %.3f" \
                     $label $model $unit $flat $difference $limit]
         }
+    }
+
+    # hold inside each instance, flat in the row against the block alone
+    # The line fails on negative slack, because the chip times the row flat and hold between the
+    # registers of one instance must be met there too. The difference judges nothing. It is
+    # printed for the hold margin of the flow.
+    if {![dict exists $slacks(block) block,internal]} {
+        result 0 "$corner internal hold: no register path in the block alone, see $logs"
+        continue
+    }
+    set alone [dict get $slacks(block) block,internal]
+    foreach instance {u_west u_mid u_east} {
+        set label "$corner $instance internal hold"
+        if {![dict exists $slacks(flat) $instance,internal]} {
+            result 0 "$label: no register path in flat timing, see $logs"
+            continue
+        }
+        set flat [dict get $slacks(flat) $instance,internal]
+        result [expr {$flat >= 0}] [format "%s: slack %.4f %s flat, %.4f block alone, difference %.4f" \
+            $label $flat $unit $alone [expr {$flat - $alone}]]
     }
 }
 

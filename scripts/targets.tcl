@@ -221,5 +221,29 @@ foreach corner [dict keys $corners] {
     result skew_$corner [expr {$skew <= $skew_limit}] "$skew $time_unit against $skew_limit"
 }
 
+# sign-off's skew
+# Sign-off records one skew figure for the run, timed with the derates of the constraints, and
+# names no corner, so the line stands beside the corners above.
+set report build/signoff/frec_$kit/report.json
+if {[info exists ::env(CHECK_REPORT)]} {
+    set report $::env(CHECK_REPORT)
+}
+if {![file exists $report]} {
+    result skew_signoff 0 "no sign-off report $report"
+} else {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp {"clock_skew_ns":\s*([-+0-9.eE]+)} $text -> figure] || ![string is double -strict $figure]} {
+        result skew_signoff 0 "$report has no clock_skew_ns figure"
+    } else {
+        lassign [dict get {ps {1000.0 %.1f} ns {1.0 %.3f}} $time_unit] scale digits
+        set skew [expr {$figure * $scale}]
+        result skew_signoff [expr {$skew <= $skew_limit}] \
+            [format "$digits %s against %s, sign-off's derated clock_skew_ns in %s, one figure for all corners" \
+                $skew $time_unit $skew_limit $report]
+    }
+}
+
 puts "targets: $failures failed"
 exit [expr {$failures > 0}]
