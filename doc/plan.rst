@@ -331,7 +331,9 @@ The core side of the handshake has three states:
    ======  =====================================  ==========================================
 
 A request that falls while the access is busy abandons it. The access still completes (a write
-is applied), but no completion is returned. The core-side handshake, the completion level and
+is applied), but no completion is returned. A completion that is already on its way when the
+request falls still passes the port's synchronizer, so after a withdrawal ``reg_req`` must stay
+low at three ``cfg_clk`` edges before the next request, or that completion can acknowledge it. The core-side handshake, the completion level and
 the read hold are reset by the register-port reset only, never by the core reset.
 
 Resets
