@@ -80,6 +80,60 @@ S4. No requirement was eased. Bench runs are named by their ``+test`` argument.
                    subtracted.
    ====  ========  ===================================  ==================================  =====================================
 
+Findings after layout
+=====================
+
+A reading of the signed-off layout and its constraints against the specification gave the
+findings L1 to L3.
+
+.. table:: Findings after layout
+
+   ====  ========  ===================================  ==================================  =====================================
+   ID    Severity  Failing case                         Fix                                 Covered by
+   ====  ========  ===================================  ==================================  =====================================
+   L1    medium    ``shift`` held ``scan_en`` at 1 by   ``scan_en`` switches in ``shift``,  sign-off timing in ``shift`` at every
+                   case analysis, so the scan-enable    with the 30% budget on ``clk`` and  corner; the flow repairs hold in both
+                   tree and the change from shift to    on ``cfg_clk``, so shift and        modes at the tree, at global route
+                   capture were never timed.            capture are both timed at 20 ns.    and in the ECO
+   L2    medium    The interface did not say what a     The interface gives the outcome at  ``withdraw``: reads and writes
+                   request withdrawn before             each phase, and ``reg_req`` must    withdrawn at every cycle of the
+                   ``reg_ack`` does. A request raised   stay low at three ``cfg_clk``       access and during a core reset, each
+                   again one edge after a withdrawal    edges before the next request.      followed by the next allowed access
+                   can be acknowledged by the
+                   completion of the withdrawn access,
+                   with its read data.
+   L3    low       The skew targets named no measure,   The specification states the        targets check: own skew per corner
+                   and sign-off's derated figure        measure (spread of propagated       and sign-off's derated figure beside
+                   differs from the spread at the       arrival at the register clock pins  it
+                   register pins.                       from the extraction, per corner,
+                                                        without derates).
+   ====  ========  ===================================  ==================================  =====================================
+
+Mutants that survive the testbench and change nothing at the ports, with the reason:
+
+.. table:: Surviving mutants
+
+   ==========================================  ==========================================================================
+   Mutant                                      Reason
+   ==========================================  ==========================================================================
+   crosstalk slot gate enable forced on        the slot's data flops load every cycle, but every reader takes them only
+                                               with the slot's valid flop, which is not gated
+   ``abandon`` of the register block never     it matters only if the request level falls and rises again within the
+   set                                         three core edges of an access, and the level is a ``cfg_clk`` flop whose
+                                               low phase lasts 20 ns, at least 3.5 core cycles
+   bus register gate forced on                 ``bus_addr`` and ``bus_wdata`` reload on every edge but are read only at
+                                               the edge after the start, when they still hold the start value
+   baseline stage-6 valid stuck at 1           on idle cycles the last cell's state is rewritten with the value that it
+                                               already holds, which is zero after a core reset
+   stage-7 gate enable forced on               the stage-7 data is read only with its valid flop, which is not gated
+   count bit 1 of the register block stuck at  the count runs 0, 3, 2 instead of 0, 1, 2, and the access ends on the same
+   1                                           edge
+   completion hold of the register port        with ``reg_req`` low at three edges after a withdrawal, the withdrawn
+   (``done_sync``) stuck at 1                  completion has fallen before the next request is registered; with one
+                                               edge the design itself acknowledges the next request wrongly, which the
+                                               interface forbids
+   ==========================================  ==========================================================================
+
 One point was clarified without a fault: the ``reg_`` inputs are registered on ``cfg_clk`` at
 the port before anything crosses into the core domain, so their input delay and the crossing
 are timed separately.
