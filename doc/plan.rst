@@ -409,8 +409,8 @@ Floorplan
 
 The macro is a rectangle whose height is 1.6 times its width. The core holds the cell area of
 the netlist that placement receives, at 60% utilization on ASAP7 and 58% on IHP. That netlist is
-the synthesized one without the cells that drive nothing (the unread terms of the prefix adders
-and the registers that feed only them), and its area is counted with the scan twins of the
+the synthesized one without the logic cells that drive nothing (the unread terms of the prefix
+adders), and its area is counted with the scan twins of the
 scanned flops. Fixed margins lie between core and die (1.08 by 0.54 um on ASAP7, 4.8 by 3.78 um
 on IHP), and core sizes are rounded to the placement grid.
 
@@ -419,8 +419,8 @@ on IHP), and core sizes are rounded to the placement grid.
    ======  ==============  ==================  ======================  ===============
    Kit     Cell area       Core area needed    Die                     Die area
    ======  ==============  ==================  ======================  ===============
-   ASAP7   5,019 um2       8,365 um2           73.872 x 117.72 um      8,696 um2
-   IHP     580,004 um2     1,000,007 um2       797.76 x 1,277.64 um    1,019,250 um2
+   ASAP7   5,027 um2       8,378 um2           73.872 x 117.72 um      8,696 um2
+   IHP     581,183 um2     1,002,040 um2       798.72 x 1,277.64 um    1,020,476 um2
    ======  ==============  ==================  ======================  ===============
 
 These dies are fixed in the kit settings, because the chip's array pitch follows them. The

@@ -10,7 +10,11 @@ if {$remove_synthesis_buffers} {
 # The prefix adders keep every generate and propagate term of every level through mapping, and
 # the terms that no later level reads drive nothing. Such cells are removed here, and then their
 # drivers in turn, so that the outline and placement see only cells that serve the function.
+# Registers stay: the scan chains read them, and the port inputs behind them stay read.
 proc drives_nothing {inst} {
+    if {[[$inst getMaster] isSequential]} {
+        return 0
+    }
     set outputs 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {

@@ -14,7 +14,7 @@ set slvt_pattern {}
 set site CoreSite
 set utilization 0.58
 set aspect 1.6
-set die_size {797.76 1277.64}
+set die_size {798.72 1277.64}
 set grid_x 0.48
 set grid_y 7.56
 set margin_x 4.8
