@@ -1,7 +1,7 @@
 KITS := asap7 sg13g2
 LANE_COUNTS := 1 2 3
 
-.PHONY: test lock elaborate bench lanes signoff power-sources
+.PHONY: test lock elaborate bench lanes signoff power-sources handoff
 
 test:
 	sh scripts/test.sh
@@ -28,6 +28,9 @@ signoff:
 power-sources:
 	FLOW_KIT=$(KIT) CHECK_DB=build/$(KIT)/final/frec.odb SOURCES_FILE=signoff/frec_$(KIT).sources.toml \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/power_sources.tcl
+
+# GDS, abstract, models, netlists, parasitics and constraints for the chip, from the final database
+handoff: handoff-views
 
 # synthesis, floorplan, power grid, scan and placement stages
 include flow.mk
