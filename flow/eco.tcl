@@ -91,7 +91,14 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [$bterm getName] in {clk cfg_clk}} {
         continue
     }
-    set loads [$net getITerms]
+    # Antenna diodes beside the pin are no loads. Hold repair may put its delay cell ahead of the
+    # port buffer, which serves as well.
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend loads $iterm
+        }
+    }
     if {[llength $loads] != 1
             || ![[[sta::find_instance [[[lindex $loads 0] getInst] getName]] liberty_cell] is_buffer]} {
         lappend unbuffered [$bterm getName]

@@ -44,6 +44,10 @@ level() {
   run targets-$kit make targets KIT=$kit CHECK_DB=$final/frec.odb CHECK_SPEF=build/signoff/frec_$kit/parasitics
   run xcheck-$kit sh scripts/xcheck.sh $kit $final/frec.v
   run row-check-$kit make row-check KIT=$kit
+  run hold-extraction-$kit make hold-extraction KIT=$kit
+  run handoff-$kit make handoff KIT=$kit THREADS=$threads RUN=${RUN:-signoff}
+  run handoff-check-$kit make handoff-check KIT=$kit
+  run handoff-check-case-$kit make handoff-check-case KIT=$kit
 }
 
 for kit in $kits; do
