@@ -10,7 +10,7 @@ final: $(BUILD)/final/frec.gds
 $(BUILD)/keys/cts: $(BUILD)/keys/place FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) flow/cts.tcl)
 $(BUILD)/keys/route: $(BUILD)/keys/cts FORCE
-	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) flow/route.tcl)
+	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) flow/route.tcl flow/keep_out.tcl)
 $(BUILD)/keys/eco: $(BUILD)/keys/route FORCE
 	$(call write_key,$< $(SETTINGS) flow/$(KIT)/backend.tcl $(SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 $(BUILD)/keys/eco2: $(BUILD)/keys/eco FORCE

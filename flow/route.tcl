@@ -91,50 +91,13 @@ if {$antenna_diode ne ""} {
 check_antennas -report_file $build/reports/antennas.rpt
 
 # edge keep-out
-# Apart from its own pin, no signal wire may come within one spacing of the west and east
-# edges, the strip that the floorplan blocked.
-set dbu [$block getDbUnitsPerMicron]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set intrusions {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    set walker [odb::dbWirePathItr]
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            set spacing [$layer getSpacing]
-            if {[$shape xMin] >= [$die xMin] + $spacing && [$shape xMax] <= [$die xMax] - $spacing} {
-                continue
-            }
-            set at_pin 0
-            foreach bterm [$net getBTerms] {
-                foreach bpin [$bterm getBPins] {
-                    foreach box [$bpin getBoxes] {
-                        if {[$box getTechLayer] eq $layer && [$box yMin] - $spacing <= [$shape yMin]
-                                && [$box yMax] + $spacing >= [$shape yMax]} {
-                            set at_pin 1
-                        }
-                    }
-                }
-            }
-            if {!$at_pin} {
-                lappend intrusions [format "%s on %s at %.3f %.3f um" [$net getName] [$layer getName] \
-                    [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
-            }
-        }
-    }
-}
-if {[llength $intrusions]} {
-    error "[llength $intrusions] signal wires in the edge keep-out: [join [lrange $intrusions 0 9] {, }]"
+# The keep-out is checked on the wires, and the obstruction is then taken out. Against it the
+# router flags an end-of-line rule at every west and east pin wire (152 markers on ASAP7), which
+# sign-off's fresh check would count too. The chip has no such obstruction, and the abutted
+# partner's pin meets the wire there.
+source [file join [file dirname [info script]] keep_out.tcl]
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
 }
 
 # figures
