@@ -23,7 +23,9 @@ passed sign-off and its ASAP7 run was stopped in the second round, so the table 
 Run 17 repeats it with the ECO stage of commit 0170781. Run 18 is ``make signoff`` on a clean
 checkout of commit 85e19b7, every stage from synthesis to the full sign-off run; its DRC column
 is like run 15's. Run 19 is the ASAP7 half of it on commit 6def446 (hold margin 10 ps), with
-synthesis taken from run 18.
+synthesis taken from run 18. Run 20 is ``make signoff`` on a clean checkout of commit 550ce8e,
+with the outline fixed and each repair in the stage of its cause; its IHP row gives the full
+sign-off run.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -58,6 +60,7 @@ The overflow of run 1 was not kept.
    18   IHP    prefix adders        final   +41 ps    0          +44 ps    0         0                   674,639 um2  43,746
    18   ASAP7  prefix adders        final   +96.7 ps  0          +2.5 ps   0         0; ECO 0            5,340 um2    37,307
    19   ASAP7  prefix adders        final   +90.2 ps  0          +7.1 ps   0         0; ECO 0            5,453 um2    38,856
+   20   IHP    prefix adders        final   +21 ps    0          +17 ps    0         0                   675,218 um2  43,640
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -73,4 +76,5 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 (runs 6), ``cts_7_tree.rst`` (runs 7), ``route_8_first.rst`` (runs 8, stopped in detailed routing), ``scan_shared_tie.rst`` (scan chain stitching) and
 ``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
 ``signoff_11_12.rst`` (runs 11 and 12), ``signoff_13_14.rst`` (runs 13 and 14), ``signoff_15.rst`` (run 15), ``signoff_16_17.rst``
-(runs 16 and 17), ``signoff_18_clean.rst`` (run 18) and ``signoff_19_hold.rst`` (run 19).
+(runs 16 and 17), ``signoff_18_clean.rst`` (run 18), ``signoff_19_hold.rst`` (run 19) and
+``signoff_20_release.rst`` (run 20).

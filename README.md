@@ -10,73 +10,89 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 18, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 19 the same way.
+Routed IHP layout of run 20, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+pins). `runs/asap7_layout.png` shows ASAP7 run 19, the last ASAP7 layout that ended, the same way.
 
-Both levels are signed off. Run 18 is `make signoff` on a clean checkout of commit 85e19b7.
-It built both levels from the RTL to GDS, ECO rounds included, and `signoff run` in full, in
-`func` and `shift`, gave `SIGNOFF PASS frec_asap7` and `SIGNOFF PASS frec_sg13g2`. The
-project's own checks passed on both final databases (scan flush, four-state run, row check,
-clock insertion and skew, outline and utilization, SLVT share, IR drop within half of its
-limit). Run 18 left only +2.5 ps of ASAP7 hold at FF, so commit 6def446 raised the ASAP7 hold
-margin of the flow to 10 ps. Run 19 rebuilt ASAP7 on a fresh checkout of that commit with the
-ASAP7 half of `make signoff`, from run 18's synthesis (whose inputs did not change) to the own
-checks. It gave `SIGNOFF PASS frec_asap7` (hold +7.1 ps) once its figures were recorded, and
-every own check passed. `signoff/pending` is empty.
+## Release 1.0
+
+Release 1.0 is not yet named. Run 20 is `make signoff` on a clean checkout of commit 550ce8e,
+the first one with the fixed outline, each repair in the stage of its cause and the hand-off.
+Its IHP level gave every line of the script passing but sign-off's `record`, which still held
+run 18's figures. `signoff run --record` and then `signoff run --release` on that final
+database gave `SIGNOFF PASS frec_sg13g2` with nothing open, so IHP is signed off at 550ce8e.
+The ASAP7 level of run 20 was still in its first ECO round when this README was written, after
+three `DRT-1231` restarts of the router (`runs/signoff_20_release.rst`). ASAP7 is therefore not
+signed off at 550ce8e. Its last sign-off, run 19, was made before the outline was fixed and with
+the former flow, and its figures stand below only for reference.
 
 ## Targets
 
-IHP figures come from run 18 (`runs/signoff_18_clean.rst`), made by `make signoff` from
-commit 85e19b7, and ASAP7 figures from run 19 (`runs/signoff_19_hold.rst`), made from commit
-6def446; the table of runs is `runs/runs.rst`. The RTL, constraints and stage scripts of both
-commits are those of HEAD for the level that each run gives. All runs since run 6 were made
-from the RTL of commit 84cd32f, which is the frozen RTL. Bench figures come from the
-`workload` run of the testbench.
+IHP figures come from run 20 (`runs/signoff_20_release.rst`), made by `make signoff` from commit
+550ce8e. ASAP7 figures come from run 19 (`runs/signoff_19_hold.rst`, commit 6def446, die 74.30 x
+119.34 um, hold margin 10 ps), the last ASAP7 run that signed off, and do not describe the flow
+of 550ce8e. The table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of
+the testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +90.2 ps, hold +7.1 ps, func and shift (run 19) | setup +0.041 ns, hold +0.044 ns, func and shift (run 18) |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | run 19: setup +90.2 ps, hold +7.1 ps, func and shift (shift with `scan_en` held) | setup +0.021 ns, hold +0.017 ns, func and shift |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 38,856 placed | 43,746 placed |
-| Outline, height 1.6 times width | 60% / 58% utilization | 74.30 x 119.34 um at 60.0% | 801.6 x 1,285.2 um at 57.9% |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 302, 228 and 192 ps at SS, TT, FF | 2.26, 1.45 and 0.99 ns |
-| Clock skew, every corner | 80 ps / 0.6 ns | 73.9, 58.7 and 54.8 ps | 0.43, 0.29 and 0.19 ns |
-| SLVT share | at most 32% of cells | 0.4% | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.433% | 0.125% |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 8.8 ps | passes at every corner, within 19 ps |
-| DRC, LVS, routing | clean | clean; ECO route ended without markers | clean |
+| Cells | about 45,000 / 30,000 | run 19: 38,856 placed | 43,640 placed |
+| Outline, height 1.6 times width, fixed | 60% / 58% utilization; at most 8,868 / 1,030,217 um2 | 73.872 x 117.72 um (8,696 um2), 60.0% at the floorplan of run 20 | 798.72 x 1,277.64 um (1,020,476 um2), 58.0% at the floorplan |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | run 19: 302, 228 and 192 ps at SS, TT, FF | 2.33, 1.49 and 1.01 ns at slow, typical, fast |
+| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | run 19: 73.9, 58.7 and 54.8 ps; sign-off 26.9 ps | 0.49, 0.32 and 0.22 ns; sign-off 0.284 ns |
+| SLVT share | at most 32% of cells | run 19: 0.4% | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | run 19: 0.433% | 0.132% |
+| Power at TT on the workload | none | run 19: 18.51 mW | 78.06 mW |
+| Row check, exchange slack | positive, views within 5% of flat | run 19: passes, within 8.8 ps | passes at every corner, within 62 ps of 286 ps |
+| DRC, LVS, routing | clean | run 19: clean | clean |
+| Hand-off read back against sign-off | within 2 ps (10 ps ASAP7 shift hold) | not run on ASAP7 at 550ce8e | 33 of 33 lines pass, within 0.9 ps |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
 size.
 
+## Closed and open
+
+Closed in this release:
+- The outline is fixed in the kit settings at the size that the netlist after the dead-logic
+  sweep needs, within the locked outline goal, and the floorplan check fails on any other die.
+- Each class of repair is made in the stage of its cause: dead logic after synthesis, the
+  `test_mode` and `scan_en` trees and tie cells at placement, setup and hold (both modes) with
+  measured margins at the tree and at global route. The ECO stops on a class that belongs
+  earlier. In run 20 both IHP ECO rounds found nothing to repair.
+- The hold margins rest on measurements (`make hold-extraction`, the row check's hold inside
+  each instance), recorded in `runs/signoff_20_release.rst`.
+- `shift` times `scan_en` switching on both clocks, so shift and capture are timed at 20 ns.
+- The interface defines a withdrawn register request, and the `withdraw` bench run covers it.
+- The skew measure is stated in the specification, and sign-off's derated figure stands beside it.
+- `make handoff` builds the hand-off views and `make handoff-check` reads them back.
+
+Open:
+- ASAP7 at 550ce8e: run 20's ASAP7 level had not ended. Its first ECO round adds 90 hold
+  buffers, because hold at the global-route estimate reads about 7 ps better than the
+  extraction, and the router restarts on pins without access beside them (`DRT-1231`).
+- The port budgets count from the register nearest the mean clock arrival over the corners
+  that a session loads. The flow loads two and sign-off one, so their hold at the exchange
+  ports differs by a few ps (IHP run 20: +0.027 ns in the flow, +0.017 ns at sign-off).
+- The hand-off SDC keeps one resolved `-reference_pin` per clock, so the reading tool must
+  support it. Sign-off's ASAP7 library copies drop the clock-gate `when` conditions, so the
+  ASAP7 shift-hold read-back is held to 10 ps.
+- `make signoff` regenerates the committed power-source points before sign-off, so a new outline
+  leaves the checkout modified and the hand-off manifest says so.
+- Two control mutants of the register path survive (`abandon`, `done_sync`): with the
+  interface's three low edges after a withdrawal they change nothing at the ports, and with one
+  edge the design itself acknowledges the next request wrongly, which the interface forbids
+  (`doc/design_review.rst`). The control class stands at its floor, 14 of 20.
+- `make lvs` of the stock flow does not run; LVS is sign-off's.
+
 ## RTL freeze
 
-The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change: the terms of
-the prefix adders that no later level reads, kept by their `keep` attribute, are removed as
-dead logic by the ECO stage (599 cells on IHP in run 18 and 1,077 on ASAP7 in runs 18 and 19). The outline at 60% and 58%
-utilization is 74.30 x 119.34 um (8,867 um2) on ASAP7 and 801.6 x 1,285.2 um (1.030 mm2) on
-IHP. Later RTL changes need a reason from a report, a review or a failing test. Coverage is
-100% of lines and branches and runs in CI.
-
-## Status
-
-| Item | State |
-| --- | --- |
-| Specification, interface, review table, integration notes (`doc/`) | written; the integration notes give chip straps, exchange budget and the hand-off views |
-| Reference model (`model/frec_model.sv`) | bit-exact model of the specification, used by the testbench |
-| RTL (`rtl/`) | frozen; elaborates at `LANES` = 1, 2 and 3 |
-| Testbench (`tb/frec_tb.sv`) | eleven runs pass on both levels and at `LANES` = 1 and 3, and on the final netlists of runs 18 and 19 (sign-off `gatesim`); the `registers` run reads every field bit back both high and low |
-| Coverage and mutants | pass on the RTL in CI (sign-off `coverage`, `mutants`); in runs 18 and 19 the `control` class caught 14 of 20 on both levels, at its floor of 70%, and the `all` class 29 of 30. By reading the RTL against the specification, five survivors change nothing at the ports (a clock-gate enable forced on where every gated register also has its own load condition, and the count of the register block, which ends its access on the same edge). Two (`abandon` in the register block, `done_sync` in the register port) show only when a request is withdrawn before `reg_ack`, whose outcome the interface leaves undefined, or at a `cfg_clk` far above its 50 MHz, so no bench check was added for them |
-| Four-state reset run (`scripts/xcheck.sh`) | passes on the RTL of both kits and on the final netlists of runs 18 and 19; for ASAP7 netlists the script copies the kit's RVT models under the LVT and SLVT cell names, since the kit ships RVT models only |
-| Constraints (`constraints/`) | `func` and `shift` for both kits; sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass on both kits |
-| Flow (`flow.mk`, `flow/`) | synthesis, floorplan, power grid, scan, placement, clock tree with padding of early branches, routing, ECO, final stream-out, views |
-| ECO stage (`flow/eco.tcl`) | trims clock skew by swapping tree cells between threshold flavours (`flow/clock_trim.tcl`, ASAP7 only), removes dead logic, buffers `test_mode`, splits tie nets, repairs slew and capacitance (from the extraction, then from placement estimates), setup and hold (hold in `func` with `scan_en` free and in `shift`) from per-corner extraction, reroutes the changed nets and repairs antennas; runs twice, the second round on the first one's database; when the router finds a pin without access (DRT-1231) it starts the round again in a fresh session with that cell's nets rerouted too |
-| Hand-off views (`flow/views.tcl`) | LEF abstract and late and early Liberty at each corner, each corner in a session of its own |
-| Row check (`scripts/row_check.tcl`) | passes on both levels of run 18 and on ASAP7 run 19; its shifted-output case fails as intended |
-| Scan flush, targets, IR half | pass on both levels of run 18 and on ASAP7 run 19 (nine chains, 4,189 flops each) |
-| Full sign-off | both levels signed off by run 18 (`make signoff` from a clean checkout, 16 of 16 lines passed), ASAP7 again by run 19 with the 10 ps hold margin; `runs/signoff.csv` holds the figures of IHP run 18 and ASAP7 run 19, written by `signoff run --record` on their final databases |
+The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change. The terms of the
+prefix adders that no later level reads, kept through mapping by their `keep` attribute, are
+removed by the floorplan stage (1,099 cells on ASAP7 and 599 on IHP in run 20). Coverage is 100%
+of lines and branches and runs in CI.
 
 ## Tools
 
@@ -89,20 +105,25 @@ KLayout, and the ASAP7 and IHP SG13G2 kits (`$PDK_ROOT`).
 The test command is `make test`. It compares the locked limits, validates both sign-off
 configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
-at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check and
-`signoff run --early`. It took 7 minutes on this machine for commit 27d8b9a.
+at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check with
+its cases and `signoff run --early`. It took 6 min 48 s on this machine for commit 35fba15.
+
+`make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
+6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
+`signoff run` in full and the project's own checks (IR half, scan flush, targets, four-state
+run, row check, hold extraction), builds the hand-off and reads it back, and prints a line for
+each. Run 20 took 1 h 25 min for IHP beside ASAP7; the ASAP7 level ran longer.
+
+`make handoff KIT=asap7` (or `KIT=sg13g2`) writes the hand-off views of the final database into
+`build/KIT/handoff/`: GDS, LEF abstract, late and early Liberty at each corner, the timing and
+the physical netlist, SPEF at each sign-off corner, the `func` and `shift` constraints without
+the sign-off helper, and `manifest.txt` with the commit, run and checksum of each file.
+`make handoff-check KIT=...` reads them back as the chip would. `doc/integration.rst` says how
+each is used.
 
 The flow runs per kit, for example `make -f flow.mk final KIT=asap7` (also `KIT=sg13g2`).
 Stages are `synth`, `floorplan`, `grid`, `scan`, `global`, `place`, `cts`, `route`, `eco` and
 `final`, each writing its database under `build/KIT/`, then `views` for the LEF and Liberty.
-The `eco` stage runs its scripts twice, the second time in `build/KIT/eco2` on the first
-round's database and its own extraction. Each round extracts the routed database, trims the
-clock skew in a session with the slow corner alone, and then repairs and reroutes.
 A stage is redone when the content of its inputs changes. `make scan-flush`, `make targets`,
-`make ir-half` and `make row-check` (each with `KIT=...`) run the project's own checks.
-
-`make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
-6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
-`signoff run` in full and the project's own checks, and prints a line for each. On this
-machine run 18 took 2 hours for both levels, most of it in detailed routing and the ECO
-rounds, and run 19 (ASAP7 alone) 2 h 30 min.
+`make ir-half`, `make row-check` and `make hold-extraction` (each with `KIT=...`) run the
+project's own checks.
