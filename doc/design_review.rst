@@ -94,7 +94,10 @@ findings L1 to L3.
    L1    medium    ``shift`` held ``scan_en`` at 1 by   ``scan_en`` switches in ``shift``,  sign-off timing in ``shift`` at every
                    case analysis, so the scan-enable    with the 30% budget on ``clk`` and  corner; the flow repairs hold in both
                    tree and the change from shift to    on ``cfg_clk``, so shift and        modes at the tree, at global route
-                   capture were never timed.            capture are both timed at 20 ns.    and in the ECO
+                   capture were never timed.            capture are both timed at 20 ns.    and in the ECO; run 20 met it on IHP
+                                                                                            and missed it on ASAP7 by 40 ps behind
+                                                                                            the clock gates, which the flow's
+                                                                                            timer does not clock in ``shift``
    L2    medium    The interface did not say what a     The interface gives the outcome at  ``withdraw``: reads and writes
                    request withdrawn before             each phase, and ``reg_req`` must    withdrawn at every cycle of the
                    ``reg_ack`` does. A request raised   stay low at three ``cfg_clk``       access and during a core reset, each

@@ -24,8 +24,8 @@ Run 17 repeats it with the ECO stage of commit 0170781. Run 18 is ``make signoff
 checkout of commit 85e19b7, every stage from synthesis to the full sign-off run; its DRC column
 is like run 15's. Run 19 is the ASAP7 half of it on commit 6def446 (hold margin 10 ps), with
 synthesis taken from run 18. Run 20 is ``make signoff`` on a clean checkout of commit 550ce8e,
-with the outline fixed and each repair in the stage of its cause; its IHP row gives the full
-sign-off run.
+with the outline fixed and each repair in the stage of its cause; both rows give the full
+sign-off run, and the ASAP7 hold is the ``shift`` miss at SS.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -61,6 +61,7 @@ The overflow of run 1 was not kept.
    18   ASAP7  prefix adders        final   +96.7 ps  0          +2.5 ps   0         0; ECO 0            5,340 um2    37,307
    19   ASAP7  prefix adders        final   +90.2 ps  0          +7.1 ps   0         0; ECO 0            5,453 um2    38,856
    20   IHP    prefix adders        final   +21 ps    0          +17 ps    0         0                   675,218 um2  43,640
+   20   ASAP7  prefix adders        final   +94.1 ps  0          -40.0 ps  0         0; ECO 0            5,356 um2    37,510
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
