@@ -44,8 +44,12 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # hold at both corners, in each mode
+# shift is timed with test_mode free. Held at 1, it leaves ASAP7's clock gate passing no clock in
+# OpenSTA (its GCLK arc has a when condition), so every register behind a gate would be untimed,
+# while sign-off times them.
 repair_timing -hold -hold_margin $hold_margin
 read_mode shift
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_mode func
 detailed_placement
@@ -61,6 +65,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 read_mode shift
+unset_case_analysis [get_ports test_mode]
 report_worst_slack -min
 read_mode func
 report_checks -path_delay max -group_path_count 5 -format end

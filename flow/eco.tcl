@@ -19,6 +19,7 @@ proc worst_slacks {} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     read_mode shift
+    unset_case_analysis [get_ports test_mode]
     set shift_hold [sta::worst_slack -min]
     read_mode func
     return [list $setup $hold $shift_hold]
@@ -200,6 +201,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical} {
     }
     repair_timing -hold -hold_margin $hold_margin
     read_mode shift
+    unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin $hold_margin
     read_mode func
     if {[sta::worst_slack -max] < 0} {

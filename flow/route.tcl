@@ -46,6 +46,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 read_mode shift
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_mode func
 global_route -start_incremental
@@ -106,6 +107,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 read_mode shift
+unset_case_analysis [get_ports test_mode]
 report_worst_slack -min
 read_mode func
 report_design_area
