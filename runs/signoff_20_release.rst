@@ -146,7 +146,13 @@ the gates pass the clock. IHP's gate has no such condition. The fix is for the f
 with library copies of its own, and it needs another ASAP7 run.
 
 ``signoff run --record`` on the same database wrote run 20's ASAP7 figures (verdict FAIL on
-``slack`` alone), and the miss stands in ``signoff/pending``. Every own check passed:
+``slack`` alone), and the miss stands in ``signoff/pending``. With that row, ``signoff run`` gave::
+
+   SIGNOFF OPEN frec_asap7 (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A session with the flow's libraries and ``test_mode`` free of case analysis reads -40.5 ps on
+``u_regs/bus_wdata[1]$_SDFF_PP0_/SE``, against -40.0 ps at sign-off, so commit bcba68b times
+``shift`` that way in the tree, route and ECO stages. Every own check passed:
 
 .. table:: ASAP7, runs 19 and 20
 

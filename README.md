@@ -28,7 +28,9 @@ outline, each repair in the stage of its cause, `scan_en` timed in `shift`, and 
   held at 1, the flow's timer passes no clock through the ASAP7 clock gate, whose `GCLK` arc has
   a `when` condition, so the flow never saw these paths. Sign-off times them. The miss stands in
   `signoff/pending`, and the hand-off read-back fails on the same paths. Every other check
-  passed. The fix, a `shift` hold repair with `test_mode` free, needs another ASAP7 run.
+  passed. Commit bcba68b repairs `shift` hold with `test_mode` free in the tree, route and ECO
+  stages, where a session of the flow reads the same -40 ps. It needs another ASAP7 run, which
+  had not ended when this README was written.
 
 ## Targets
 
