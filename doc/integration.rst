@@ -3,12 +3,35 @@ FREC integration notes
 ======================
 
 FREC is placed in an east-west row of abutted instances, 32 on the ASAP7 chip and 8 on the IHP
-SG13G2 chip. Abutted instances join their neighbour pins without routing and share their supply
-straps. Each instance takes the core clock at its southwest corner, where the chip's clock trunk
-drops between array positions, and the register-port clock under its spine.
+SG13G2 chip. The outline is 73.872 x 117.72 um on ASAP7 and 798.72 x 1,277.64 um on IHP, and the
+row pitch equals the width. Abutted instances join their neighbour pins without routing and share
+their supply straps. Each instance takes the core clock at its southwest corner, where the chip's
+clock trunk drops between array positions, and the register-port clock under its spine.
 
-The figures below come from the latest sign-off runs, run 19 for ASAP7 and run 18 for IHP, and
-each table names the run that it is taken from.
+The figures below come from run 20, the release run. It is ``make signoff`` on a clean checkout of
+commit 550ce8e, which builds both kits from the RTL to GDS and then runs sign-off, the project's
+own checks and the hand-off.
+
+.. table:: Results of run 20
+
+   ==========  =============================================  ======================
+   Check       ASAP7                                          IHP
+   ==========  =============================================  ======================
+   sign-off    ``SIGNOFF OPEN``, hold in ``shift`` open       ``SIGNOFF PASS``
+   own checks  pass, except the hand-off read-back            pass
+   ==========  =============================================  ======================
+
+IHP is signed off. Inside ``make signoff`` its sign-off failed only ``record``, because the
+recorded figures were those of run 18. The ``shift`` constraints no longer hold ``scan_en`` by
+case analysis, which removed one exception (15 where 16 were recorded) and added the 4,189
+scan-enable pins to the timed endpoints (21,547 where 17,358 were recorded).
+``signoff run --record`` and then ``signoff run --release`` on the same final database gave
+``SIGNOFF PASS frec_sg13g2``.
+
+ASAP7 is not signed off. Hold in ``shift`` misses at every corner by up to 40 ps (see Scan), and
+the miss is listed as open, so sign-off gives ``SIGNOFF OPEN frec_asap7``. The own checks are the
+scan flush, the targets, the four-state run, the row check, the hold extraction, the hand-off
+and its read-back. On ASAP7 the read-back fails on the same paths (see Hand-off).
 
 Row requirements
 ================
@@ -32,38 +55,38 @@ Clock
 enters on the south edge under the spine. The abstract obstructs all layers that the block uses
 over its whole outline, and the chip reaches both pins from the south, outside the outline.
 
-.. table:: Clock pins, from the LEF and Liberty models of ASAP7 run 19 and IHP run 18
+.. table:: Clock pins, from the LEF and Liberty models of run 20
 
    ===========  =====  ======  ==========================  ===========================
    Pin          Kit    Layer   x from the west edge        Capacitance, slow to fast
    ===========  =====  ======  ==========================  ===========================
-   ``clk``      ASAP7  M3      1.080 to 1.098 um           14.0 to 14.9 fF
-   ``clk``      IHP    Metal2  4.70 to 4.90 um             145 to 150 fF
-   ``cfg_clk``  ASAP7  M3      34.596 to 34.614 um         5.9 to 6.8 fF
-   ``cfg_clk``  IHP    Metal2  378.14 to 378.34 um         55 to 60 fF
+   ``clk``      ASAP7  M3      1.080 to 1.098 um           12.9 to 13.8 fF
+   ``clk``      IHP    Metal2  4.70 to 4.90 um             152 to 156 fF
+   ``cfg_clk``  ASAP7  M3      34.380 to 34.398 um         6.3 to 7.2 fF
+   ``cfg_clk``  IHP    Metal2  376.70 to 376.90 um         50 to 55 fF
    ===========  =====  ======  ==========================  ===========================
 
 Insertion delay
 ---------------
 
-.. table:: ``clk`` insertion, ASAP7 run 19 (limits 350 ps insertion, 80 ps skew)
+.. table:: ``clk`` insertion, ASAP7 run 20 (limits 350 ps insertion, 80 ps skew)
 
    ======  ============  ======================  ==========  =======  ======================
    Corner  Mean arrival  Registers, rising edge  Latest      Skew     Model arcs, rising
    ======  ============  ======================  ==========  =======  ======================
-   SS      255.4 ps      218.1 to 289.6 ps       301.7 ps    73.9 ps  205.8 to 250.5 ps
-   TT      190.2 ps      164.7 to 217.2 ps       228.0 ps    58.7 ps  159.3 to 192.0 ps
-   FF      154.6 ps      133.9 to 182.8 ps       192.4 ps    54.8 ps  131.7 to 164.4 ps
+   SS      254.3 ps      222.2 to 291.9 ps       303.9 ps    74.7 ps  211.2 to 253.9 ps
+   TT      189.6 ps      165.6 to 223.1 ps       232.8 ps    62.2 ps  160.8 to 198.1 ps
+   FF      154.3 ps      134.8 to 187.0 ps       196.2 ps    57.7 ps  133.0 to 168.7 ps
    ======  ============  ======================  ==========  =======  ======================
 
-.. table:: ``clk`` insertion, IHP run 18 (limits 2.7 ns insertion, 0.6 ns skew)
+.. table:: ``clk`` insertion, IHP run 20 (limits 2.7 ns insertion, 0.6 ns skew)
 
    =======  ============  ======================  ==========  =======  ======================
    Corner   Mean arrival  Registers, rising edge  Latest      Skew     Model arcs, rising
    =======  ============  ======================  ==========  =======  ======================
-   slow     2.037 ns      1.83 to 2.26 ns         2.26 ns     0.43 ns  1.633 to 1.857 ns
-   typical  1.303 ns      1.16 to 1.45 ns         1.45 ns     0.29 ns  1.069 to 1.233 ns
-   fast     0.892 ns      0.80 to 0.99 ns         0.99 ns     0.19 ns  0.768 to 0.884 ns
+   slow     2.037 ns      1.84 to 2.33 ns         2.33 ns     0.49 ns  1.629 to 1.915 ns
+   typical  1.302 ns      1.16 to 1.49 ns         1.49 ns     0.32 ns  1.065 to 1.266 ns
+   fast     0.891 ns      0.80 to 1.01 ns         1.01 ns     0.22 ns  0.764 to 0.901 ns
    =======  ============  ======================  ==========  =======  ======================
 
 The mean arrival is the average that sign-off takes over the register clock pins, each midway
@@ -77,11 +100,11 @@ an ideal edge at the input of the driving cell that the constraints place on ``c
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 models. They start at the pin itself, with no driver and no derates, on the parasitics of the
 flow's extraction. On IHP much of the gap between the two sets of figures is the delay of the
-constraints' driver into the 145 fF of the pin. The chip's trunk is timed to the pin, with the
+constraints' driver into the 152 fF of the pin. The chip's trunk is timed to the pin, with the
 pin capacitance above as its load, and the block's insertion is then added from the models.
 
-The mean ``cfg_clk`` arrival is 130.0, 96.3 and 77.4 ps at SS, TT and FF on ASAP7 (run 19) and
-0.790, 0.504 and 0.343 ns at slow, typical and fast on IHP (run 18).
+The mean ``cfg_clk`` arrival is 131.0, 97.0 and 77.9 ps at SS, TT and FF on ASAP7 and
+0.776, 0.495 and 0.339 ns at slow, typical and fast on IHP.
 
 Skew between instances
 ----------------------
@@ -125,14 +148,14 @@ The row check times three abutted instances flat, with the same ``clk`` arrival 
 ``clk`` pins, and again from the Liberty models. Its worst exchange slacks are the margins that
 the built block leaves when the instances see no difference in clock arrival.
 
-.. table:: Exchange slack of the three-instance row, ASAP7 run 19 and IHP run 18
+.. table:: Exchange slack of the three-instance row, run 20
 
    =====================================  ==================  ==================
    Figure                                 ASAP7               IHP
    =====================================  ==================  ==================
-   worst setup slack, flat                534.0 ps at SS      2.998 ns at slow
-   worst hold slack, flat                 85.9 ps at FF       0.537 ns at fast
-   largest difference, models to flat     8.8 ps              0.019 ns
+   worst setup slack, flat                544.5 ps at SS      2.786 ns at slow
+   worst hold slack, flat                 80.1 ps at FF       0.494 ns at fast
+   largest difference, models to flat     5.6 ps              0.062 ns
    limit of the difference, 5% of period  47.2 ps             0.286 ns
    =====================================  ==================  ==================
 
@@ -168,14 +191,14 @@ the straps of abutted instances join. There is no ring.
    IHP    Metal5, pins    horizontal  2.2 um    50.4 um for a pair    2.2 um
    =====  ==============  ==========  ========  ====================  =============
 
-In the LEF of run 19 the lowest ASAP7 pair has VSS at y = 0.909 to 1.197 um and VDD at
-y = 1.293 to 1.581 um. In the LEF of run 18 the lowest IHP pair has VSS at y = 14.86 to
-17.06 um and VDD at y = 19.26 to 21.46 um. Each pair repeats at its pitch up to the north edge.
+In the LEF of run 20 the lowest ASAP7 pair has VSS at y = 0.909 to 1.197 um and VDD at
+y = 1.293 to 1.581 um, and the lowest IHP pair has VSS at y = 14.86 to 17.06 um and VDD at
+y = 19.26 to 21.46 um. Each pair repeats at its pitch up to the north edge.
 
 The chip feeds the block where its own straps, on M7 (ASAP7) or TopMetal1 (IHP), cross the top
 straps. The power analysis of the block assumes the chip straps below, running north to south
 over the macro with VDD and VSS alternating. The block is fed only where a chip strap crosses a
-top strap of the same net, at 154 points per net on ASAP7 (run 19) and 208 on IHP (run 18).
+top strap of the same net, at 154 points per net on ASAP7 and 200 on IHP (run 20).
 
 .. table:: Chip straps over the macro
 
@@ -195,7 +218,7 @@ The block keeps its drop from the crossings within half of the limit, and the ot
 chip's, from its supply down to the crossings. The drop is a share of the typical supply, 0.7 V
 on ASAP7 and 1.2 V on IHP, and applies to each rail.
 
-.. table:: Static IR drop per rail
+.. table:: Static IR drop per rail, run 20
 
    =======================================  ======================  ======================
    Figure                                   ASAP7                   IHP
@@ -203,8 +226,7 @@ on ASAP7 and 1.2 V on IHP, and applies to each rail.
    limit of the specification               2%                      3%
    block's share, from the crossings        1% (7 mV)               1.5% (18 mV)
    chip's share, down to the crossings      1% (7 mV)               1.5% (18 mV)
-   block's drop, worst rail                 0.433% (3.03 mV, VSS)   0.125% (1.50 mV, VSS)
-   run                                      19                      18
+   block's drop, worst rail                 0.408% (2.86 mV, VDD)   0.132% (1.58 mV, VSS)
    =======================================  ======================  ======================
 
 The block's power is measured by sign-off at the typical corner, on the activity of the
@@ -213,12 +235,12 @@ testbench's sustained workload, in which each lane takes one sample per cycle.
 .. table:: Power at the typical corner on the workload
 
    ===============================  ==================  ==================
-   Figure                           ASAP7, run 19       IHP, run 18
+   Figure                           ASAP7, run 20       IHP, run 20
    ===============================  ==================  ==================
-   total                            18.51 mW            78.07 mW
-   clock network                    5.83 mW             32.58 mW
-   leakage                          0.053 mW            0.010 mW
-   supply current                   26.4 mA at 0.7 V    65.1 mA at 1.2 V
+   total                            18.30 mW            78.06 mW
+   clock network                    5.74 mW             32.65 mW
+   leakage                          0.052 mW            0.010 mW
+   supply current                   26.1 mA at 0.7 V    65.1 mA at 1.2 V
    ===============================  ==================  ==================
 
 Resets and register port
@@ -251,7 +273,7 @@ of stripe ``k`` and back south through its east half, and its ``scan_in[k]`` and
 lie on the south edge under the stripe. Chain 8 holds the register-port flops, and its pins lie
 under the spine beside ``scan_en`` and ``test_mode``.
 
-.. table:: Scan chains, ASAP7 run 19 and IHP run 18
+.. table:: Scan chains, run 20
 
    =====  ===========  ======  ===========================
    Chain  Clock        Flops   ASAP7 ``scan_out``
@@ -300,37 +322,65 @@ In ``shift`` both clocks run at the 20 ns test period, and each port has 30% of 
 The flush of all nine chains is simulated on the final netlist (``make scan-flush``). The
 simulation holds ``scan_en`` and ``test_mode`` high, shifts zeros through the chains and then a
 random pattern, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the
-rising edge, with both clocks in phase. It passed in runs 18 and 19 with the lengths above.
-Capture is not simulated. Runs 18 and 19 signed off ``shift`` with ``scan_en`` held high. The
-shift constraints now leave ``scan_en`` switching, so that capture at the test clock is timed
-too, and no sign-off run has used them yet.
+rising edge, with both clocks in phase. In run 20 it passed on both kits with the lengths above,
+4,189 flops in all. Capture is not simulated.
+
+Run 20 is the first sign-off of ``shift`` with ``scan_en`` switching as in the table above, so
+capture at the test clock is timed too. On IHP the worst ``shift`` setup path starts at
+``scan_en`` (4.375 ns at slow), and the worst ``shift`` hold slack is 0.048 ns at fast. On ASAP7
+``shift`` hold fails at every corner, on paths from ``scan_en`` with its ``cfg_clk`` budget to
+the scan enables of ``clk`` registers behind clock gates. The worst endpoint is
+``u_regs/bus_wdata[1]``, at -40.0 ps (SS), -38.4 ps (TT) and -33.9 ps (FF), and 15, 27 and 40 of
+the 12,716 hold endpoints miss. The flow did not time these paths (see Hand-off for the cause).
+Commit bcba68b repairs ``shift`` hold with ``test_mode`` free of case analysis, and no ASAP7 run
+has used it yet. ``func`` hold passes at every corner on both kits.
 
 Hand-off
 ========
 
 ``make handoff KIT=asap7`` (or ``KIT=sg13g2``) writes the hand-off of the routed block into
-``build/KIT/handoff/``. The file names below are those of the manifest, with ``CORNER`` standing
-for SS, TT and FF on ASAP7 and slow, typical and fast on IHP.
+``build/KIT/handoff/``, and ``make handoff-check`` reads it back. The names below are those of
+the manifests of run 20. Each kit hands off 15 files and the manifest.
 
-.. table:: Hand-off files
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 30 35 35
 
-   =========================  ================================================  ==========================================
-   File                       Contents                                          Use
-   =========================  ================================================  ==========================================
-   ``frec.gds``               layout of the block, top cell ``frec``, with the  merged into the chip's stream at the
-                              kit's cells                                       LEF's origin
-   ``frec.lef``               abstract with outline, signal pins, supply pins   chip floorplan, placement and routing
-                              on the top straps and obstructions
-   ``frec_CORNER.lib``        late timing model of the corner                   ``read_liberty -max``
-   ``frec_CORNER_early.lib``  early timing model of the corner                  ``read_liberty -min``
-   ``frec.v``                 netlist of the logic cells, without supply pins   flat timing and gate-level simulation
-   ``frec_physical.v``        netlist with taps, fill and decaps and all        chip LVS
-                              supply connections
-   ``frec_CORNER.spef``       parasitics of the routed block                    ``read_spef -path`` with ``frec.v``
-   ``frec_func.sdc``          constraints of ``func``                           timing of the block alone
-   ``frec_shift.sdc``         constraints of ``shift``                          timing of the block alone
-   ``manifest.txt``           file list with checksums, commit and run          checked before the files are used
-   =========================  ================================================  ==========================================
+   * - File
+     - Contents
+     - Read with
+   * - ``frec.gds``
+     - layout of the block, top cell ``frec``, with the kit's cells
+     - the chip's stream merge, at the origin of the LEF
+   * - ``frec.lef``
+     - abstract with outline, signal pins, supply pins on the top straps and obstructions
+     - ``read_lef`` after the kit's technology and cell LEF
+   * - ``frec_SS.lib``, ``frec_TT.lib``, ``frec_FF.lib`` (ASAP7), ``frec_slow.lib``,
+       ``frec_typical.lib``, ``frec_fast.lib`` (IHP)
+     - late timing model of the corner
+     - ``read_liberty -max``
+   * - ``frec_SS_early.lib``, ``frec_TT_early.lib``, ``frec_FF_early.lib`` (ASAP7),
+       ``frec_slow_early.lib``, ``frec_typical_early.lib``, ``frec_fast_early.lib`` (IHP)
+     - early timing model of the corner
+     - ``read_liberty -min``
+   * - ``frec.v``
+     - netlist of the logic cells, without supply pins
+     - ``read_verilog`` and ``link_design frec`` on the kit's Liberty, for flat timing and
+       gate-level simulation
+   * - ``frec_physical.v``
+     - netlist with taps, fill and decaps and every supply connection
+     - the chip's LVS
+   * - ``frec_SS.spef``, ``frec_TT.spef``, ``frec_FF.spef`` (ASAP7), ``frec_slow.spef``,
+       ``frec_typical.spef``, ``frec_fast.spef`` (IHP)
+     - parasitics of the routed block at the sign-off corner
+     - ``read_spef`` with ``frec.v``, and ``read_spef -path`` for an instance in flat timing
+   * - ``frec_func.sdc``, ``frec_shift.sdc``
+     - constraints of ``func`` and ``shift`` for one instance
+     - ``read_sdc`` after ``link_design``, for the block alone
+   * - ``manifest.txt``
+     - one line a file with kit, view, corner, mode, commit, tree state, run and the SHA-256 of
+       the file, of the final database and of the committed constraints
+     - ``sha256sum`` on each file before it is used
 
 The LEF gives the signal pins on M3 (south and north) and M4 (west and east) on ASAP7, and on
 Metal2 and Metal3 on IHP. Its supply pins are the top straps alone, where the chip's straps
@@ -352,10 +402,39 @@ of the row instead. For gate-level simulation on ASAP7, note that the kit ships 
 for its RVT cells only. The LVT and SLVT cells have the same logic, and the four-state run of
 the project uses the RVT models under their names.
 
-The hand-off constraints stand alone. The committed constraints find the mean clock arrival
-through a procedure of the sign-off tool, and the hand-off files have it resolved. They
-constrain one instance and are the contract of its ports. At the chip level the instance is
-timed from the Liberty models or flat.
+The committed constraints source the sign-off helper installed with the sign-off tool
+(``/opt/signoff/sdc.tcl``), which counts each port budget from a register clock pin at the mean
+clock arrival. The hand-off constraints do not source it. They are written by ``write_sdc``
+after the committed constraints have been read on the final database with all three corners
+loaded, and they keep one resolved ``-reference_pin`` per clock, the register clock pin nearest
+the mean arrival over all corners. The tool that reads them must therefore support
+``set_input_delay`` and ``set_output_delay`` with ``-reference_pin``, as OpenSTA does. The
+hand-off constraints constrain one instance and are the contract of its ports. At the chip level
+the instance is timed from the Liberty models or flat.
+
+The hand-off check reads the manifest and the checksums, the abstract with the physical netlist,
+and then each corner and mode in a session of its own, as listed in the table. It holds the worst
+setup and hold slack of each session to sign-off's within 2 ps, since sign-off takes a reference
+pin for each corner, and within 10 ps for ASAP7 hold in ``shift``, where sign-off's copies of
+the ASAP7 libraries have no conditions on the clock-gate arcs.
+
+In run 20 the IHP read-back passed, and no slack differed from sign-off's by more than 1.2 ps.
+On ASAP7 every file read without error and ``func`` agreed within 1.3 ps, but ``shift`` hold
+failed at every corner. The hand-off gives +25.5, +14.1 and +7.4 ps at SS, TT and FF, where
+sign-off gives the failures under Scan. The ``shift`` constraints hold ``test_mode`` at 1, and
+in the kit's libraries the ``GCLK`` arc of the ASAP7 clock gate (``ICGx1_ASAP7_75t_R``) has a
+``when`` condition under which OpenSTA passes no clock. Read with the kit's libraries, the
+hand-off therefore leaves every register behind a clock gate untimed in ``shift``, and the
+failing paths are not seen. Sign-off times with copies of the sequential libraries without that
+condition. With ``test_mode`` free of case analysis, a session with the kit's libraries reads
+-40.5 ps on ``u_regs/bus_wdata[1]``, against -40.0 ps at sign-off. A chip that times the ASAP7
+block in ``shift`` with the kit's libraries must therefore remove the case analysis on
+``test_mode`` from ``frec_shift.sdc``. The IHP clock gate has no such condition.
+
+Both manifests of run 20 give the tree as ``modified``. Before sign-off, ``make signoff`` writes
+the power sources of each kit from its routed grid, and the IHP sources committed at 550ce8e
+still held the 208 crossings per net of the earlier, taller outline, where the grid of run 20
+has 200.
 
 Not covered
 ===========
@@ -367,21 +446,24 @@ The hand-off leaves these items to the chip or unchecked:
   deck. There sign-off traces the metal and vias of the GDS to the cell pins and checks that each
   n-well reaches a tap, and extracts no device. No LVS of ``frec_physical.v`` against
   ``frec.gds`` has been run.
-* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 18), but not the density
+* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 20), but not the density
   rules, and the flow draws no metal fill. The chip must fill the area of the block and check
-  density. On ASAP7 the flow's deck ran on 36 of the 96 windows of the die, and the 11,408
-  markers that it found (run 19) lie in 14 rules that stock blocks break too and were not judged.
-* Antennas. IHP sign-off found no net that breaks an antenna rule (run 18). ASAP7 has no antenna
+  density. On ASAP7 the flow's deck ran 258 rules on 36 of the 96 windows of the die, and the
+  11,418 markers that it found (run 20) lie in 14 rules that stock blocks break too and were not
+  judged.
+* Antennas. IHP sign-off found no net that breaks an antenna rule (run 20). ASAP7 has no antenna
   rules. The LEF of neither kit has antenna figures, and a chip antenna check sees no gate or
   diode area behind the block's pins.
 * Parasitics. The Liberty models and SPEF come from the flow's extraction (OpenRCX with the kit's
   rules), not from sign-off's. The IHP rules are nominal only, and sign-off takes their
-  capacitance 12% up at slow and 12% down at fast. The row check compares the models with flat
-  timing on the flow's extraction alone.
-* Loads. On IHP two exchange inputs present more than the 10 fF that the constraints put on an
-  exchange output. In the slow model of run 18 ``east_in_amp[14]`` has 13.5 fF and
-  ``east_in_amp[4]`` 11.1 fF. Flat timing of the row sees the real load and agrees with the
-  models within 0.019 ns.
+  capacitance 12% up at slow and 12% down at fast. The IHP SPEF are scaled in the same way, but
+  the Liberty models of every corner are built on the nominal extraction. The row check compares
+  the models with flat timing on the nominal extraction alone.
+* Loads. On IHP 12 of the 38 exchange inputs present more than the 10 fF that the constraints
+  put on an exchange output. In the slow model of run 20 the largest is ``west_in_amp[7]`` with
+  36.4 fF, most of it coupling on the wire from the pin to its input buffer. Flat timing of the
+  row sees the real load and agrees with the models within 0.062 ns. On ASAP7 every exchange
+  input stays below the 4 fF of an exchange output (largest 1.8 fF, ``east_in_amp[0]``).
 * Power views. The Liberty models have no power data, and the chip takes the figures under Power.
   These come from a simulation without cell delays, which leaves glitch power out. The IR drop is
   static, at the typical corner, with the chip's straps taken as ideal sources at the crossings.

@@ -118,7 +118,7 @@ flops), targets, the four-state run, the row check (33 of 33 lines, exchange sla
 views within 62 ps of flat against 286 ps, hold inside each instance equal to the block alone
 at every corner), the hold extraction (the flow's and sign-off's fast-corner SPEF give the same
 hold on the 20 worst endpoints of both modes), the hand-off, its read-back (33 of 33 lines, worst
-setup and hold within 0.9 ps of sign-off) and its renamed-port case.
+setup and hold within 1.2 ps of sign-off) and its renamed-port case.
 
 Sign-off, ASAP7
 ---------------

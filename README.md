@@ -52,7 +52,7 @@ testbench.
 | Power at TT on the workload | none | 18.30 mW | 78.06 mW |
 | Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 5.6 ps of 47.2 ps | passes at every corner, within 62 ps of 286 ps |
 | DRC, LVS, routing | clean | clean (DRC on 36 of 96 windows, stock-rule markers not judged) | clean |
-| Hand-off read back against sign-off | within 2 ps (10 ps ASAP7 shift hold) | 30 of 33 lines pass; shift hold fails (the paths above) | 33 of 33 lines pass, within 0.9 ps |
+| Hand-off read back against sign-off | within 2 ps (10 ps ASAP7 shift hold) | 30 of 33 lines pass; shift hold fails (the paths above) | 33 of 33 lines pass, within 1.2 ps |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
