@@ -102,6 +102,13 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc constraints/$kit/$mode.sdc
 set_propagated_clock [all_clocks]
+# ASAP7 shift: the GCLK arc of the kit's clock gate has a when condition under which OpenSTA
+# passes no clock with test_mode held at 1, which leaves every register behind a gate untimed.
+# The hand-off constraints therefore leave test_mode free, as the flow times shift, and time
+# both of its values: a superset of the paths with test_mode at 1.
+if {$kit eq "asap7" && $mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+}
 foreach clock {clk cfg_clk} {
     foreach corner $corners {
         puts [format "mean arrival %s %s %.4f" $clock $corner [mean_clock_arrival $clock $corner]]

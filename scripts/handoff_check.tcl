@@ -15,12 +15,11 @@ set top_layer [lindex $strap(horizontal) 0]
 
 # tolerance on the worst slack, in ns
 # 2 ps covers the reference pin of the hand-off constraints, one register for every corner where
-# sign-off picks one per corner. Sign-off times ASAP7 with its own copies of the sequential
-# libraries, whose clock-gate arcs have no when conditions. With test_mode holding the gates open
-# in shift, hold through them then differs from the kit's libraries (run 19 at SS: 21.6 ps with
-# sign-off's copies, 30.0 ps with the kit's), so ASAP7 shift hold gets 10 ps.
+# sign-off picks one per corner. The ASAP7 hand-off leaves test_mode free in shift (see
+# flow/handoff.tcl); read so from the routed database of run 20, shift hold agreed with sign-off
+# within 0.4 ps at each corner, where with test_mode held at 1 it differed by up to 65.5 ps.
 proc tolerance {check mode} {
-    expr {$::kit eq "asap7" && $mode eq "shift" && $check eq "hold" ? 0.010 : 0.002}
+    return 0.002
 }
 
 # one corner and one mode in a session of its own, read as the chip reads the block

@@ -80,3 +80,8 @@ set setup_margin 5
 # nearest the mean clock arrival over the corners that a session loads, and the flow loads two
 # where sign-off loads one, which left exchange-input hold 3.4 ps better in the flow (run 19).
 set hold_margin 5
+# Global routing's estimate read hold 7.3 ps better than the routed extraction on the worst
+# endpoint (run 20: +5.0 ps after the repair at global route, -2.2 ps routed), and the 62 hold
+# buffers that the ECO then inserted beside routed registers cost three DRT-1231 restarts. The
+# route stage therefore repairs hold to 13 ps, so that the routed database keeps the 5 ps.
+set route_hold_margin 13

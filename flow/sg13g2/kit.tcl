@@ -68,3 +68,6 @@ set setup_margin 0.2
 # mean clock arrival over the corners that a session loads, which moved exchange-output hold by
 # 29 ps between the flow and sign-off (run 18), so 0.03 ns are repaired.
 set hold_margin 0.03
+# Hold at global route matched the routed extraction (run 20: +0.030 ns after the repair at
+# global route, +0.027 ns routed), so the route stage keeps the same margin.
+set route_hold_margin $hold_margin
