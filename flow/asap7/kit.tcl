@@ -81,7 +81,9 @@ set setup_margin 5
 # where sign-off loads one, which left exchange-input hold 3.4 ps better in the flow (run 19).
 set hold_margin 5
 # Global routing's estimate read hold 7.3 ps better than the routed extraction on the worst
-# endpoint (run 20: +5.0 ps after the repair at global route, -2.2 ps routed), and the 62 hold
-# buffers that the ECO then inserted beside routed registers cost three DRT-1231 restarts. The
-# route stage therefore repairs hold to 13 ps, so that the routed database keeps the 5 ps.
-set route_hold_margin 13
+# endpoint (run 20: +5.0 ps after the repair at global route, -2.2 ps routed), and the ECO then
+# inserted 62 hold buffers. Repairing to 13 ps at global route instead found 2,228 endpoints
+# below it and inserted 2,211 buffers (run 22, stopped there), since the repair leaves many
+# scan paths at the margin. The route stage keeps the 5 ps, and the ECO repairs the estimate's
+# error on the few endpoints where it shows.
+set route_hold_margin $hold_margin
