@@ -15,7 +15,8 @@ run() {
     echo "PASS $name"
   else
     echo "FAIL $name (build/release/$name.log)"
-    tail -n 15 build/release/$name.log
+    # indented, so that the closing count takes only the script's own lines
+    tail -n 15 build/release/$name.log | sed 's/^/    /'
   fi
 }
 
