@@ -8,30 +8,29 @@ row pitch equals the width. Abutted instances join their neighbour pins without 
 their supply straps. Each instance takes the core clock at its southwest corner, where the chip's
 clock trunk drops between array positions, and the register-port clock under its spine.
 
-The figures below come from run 20, the release run. It is ``make signoff`` on a clean checkout of
-commit 550ce8e, which builds both kits from the RTL to GDS and then runs sign-off, the project's
-own checks and the hand-off.
+The figures below come from run 23, the release run, where a table or sentence names it, and
+from run 20 where it names that run (the ASAP7 clock, row, power and scan tables, whose run 23
+figures are in the run record and differ by a few ps or percent). Run 23 is ``make signoff`` on
+a clean checkout of commit da7d048, which builds both kits from the RTL to GDS and then runs
+sign-off, the project's own checks and the hand-off.
 
-.. table:: Results of run 20
+.. table:: Results of run 23
 
    ==========  =============================================  ======================
    Check       ASAP7                                          IHP
    ==========  =============================================  ======================
-   sign-off    ``SIGNOFF OPEN``, hold in ``shift`` open       ``SIGNOFF PASS``
-   own checks  pass, except the hand-off read-back            pass
+   sign-off    every limit met; ``--record`` and              ``SIGNOFF PASS``
+               ``--release`` not yet ended
+   own checks  pass                                           pass
    ==========  =============================================  ======================
 
 IHP is signed off. Inside ``make signoff`` its sign-off failed only ``record``, because the
-recorded figures were those of run 18. The ``shift`` constraints no longer hold ``scan_en`` by
-case analysis, which removed one exception (15 where 16 were recorded) and added the 4,189
-scan-enable pins to the timed endpoints (21,547 where 17,358 were recorded).
-``signoff run --record`` and then ``signoff run --release`` on the same final database gave
-``SIGNOFF PASS frec_sg13g2``.
+recorded figures were those of run 20. ``signoff run --record`` and then ``signoff run --release``
+on the same final database gave ``SIGNOFF PASS frec_sg13g2``.
 
-ASAP7 is not signed off. Hold in ``shift`` misses at every corner by up to 40 ps (see Scan), and
-the miss is listed as open, so sign-off gives ``SIGNOFF OPEN frec_asap7``. The own checks are the
-scan flush, the targets, the four-state run, the row check, the hold extraction, the hand-off
-and its read-back. On ASAP7 the read-back fails on the same paths (see Hand-off).
+On ASAP7 every limit is met, ``shift`` hold included (+3.7 ps). Inside ``make signoff`` its
+sign-off failed ``record`` and ``slack``, the latter only because the ``signoff/pending`` row of
+run 20's ``shift`` hold miss had nothing left to cover. The row is removed.
 
 Row requirements
 ================
@@ -61,9 +60,9 @@ over its whole outline, and the chip reaches both pins from the south, outside t
    Pin          Kit    Layer   x from the west edge        Capacitance, slow to fast
    ===========  =====  ======  ==========================  ===========================
    ``clk``      ASAP7  M3      1.080 to 1.098 um           12.9 to 13.8 fF
-   ``clk``      IHP    Metal2  4.70 to 4.90 um             152 to 156 fF
+   ``clk``      IHP    Metal2  4.70 to 4.90 um             143 to 148 fF
    ``cfg_clk``  ASAP7  M3      34.380 to 34.398 um         6.3 to 7.2 fF
-   ``cfg_clk``  IHP    Metal2  376.70 to 376.90 um         50 to 55 fF
+   ``cfg_clk``  IHP    Metal2  376.70 to 376.90 um         57 to 61 fF
    ===========  =====  ======  ==========================  ===========================
 
 Insertion delay
@@ -79,14 +78,14 @@ Insertion delay
    FF      154.3 ps      134.8 to 187.0 ps       196.2 ps    57.7 ps  133.0 to 168.7 ps
    ======  ============  ======================  ==========  =======  ======================
 
-.. table:: ``clk`` insertion, IHP run 20 (limits 2.7 ns insertion, 0.6 ns skew)
+.. table:: ``clk`` insertion, IHP run 23 (limits 2.7 ns insertion, 0.6 ns skew)
 
    =======  ============  ======================  ==========  =======  ======================
    Corner   Mean arrival  Registers, rising edge  Latest      Skew     Model arcs, rising
    =======  ============  ======================  ==========  =======  ======================
-   slow     2.037 ns      1.84 to 2.33 ns         2.33 ns     0.49 ns  1.629 to 1.915 ns
-   typical  1.302 ns      1.16 to 1.49 ns         1.49 ns     0.32 ns  1.065 to 1.266 ns
-   fast     0.891 ns      0.80 to 1.01 ns         1.01 ns     0.22 ns  0.764 to 0.901 ns
+   slow     2.006 ns      1.83 to 2.21 ns         2.21 ns     0.39 ns  1.631 to 1.810 ns
+   typical  1.283 ns      1.16 to 1.41 ns         1.42 ns     0.25 ns  1.067 to 1.200 ns
+   fast     0.878 ns      0.79 to 0.96 ns         0.97 ns     0.17 ns  0.765 to 0.857 ns
    =======  ============  ======================  ==========  =======  ======================
 
 The mean arrival is the average that sign-off takes over the register clock pins, each midway
@@ -100,11 +99,11 @@ an ideal edge at the input of the driving cell that the constraints place on ``c
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 models. They start at the pin itself, with no driver and no derates, on the parasitics of the
 flow's extraction. On IHP much of the gap between the two sets of figures is the delay of the
-constraints' driver into the 152 fF of the pin. The chip's trunk is timed to the pin, with the
+constraints' driver into the 143 fF of the pin. The chip's trunk is timed to the pin, with the
 pin capacitance above as its load, and the block's insertion is then added from the models.
 
 The mean ``cfg_clk`` arrival is 131.0, 97.0 and 77.9 ps at SS, TT and FF on ASAP7 and
-0.776, 0.495 and 0.339 ns at slow, typical and fast on IHP.
+0.787, 0.502 and 0.342 ns at slow, typical and fast on IHP.
 
 Skew between instances
 ----------------------
@@ -198,7 +197,7 @@ y = 19.26 to 21.46 um. Each pair repeats at its pitch up to the north edge.
 The chip feeds the block where its own straps, on M7 (ASAP7) or TopMetal1 (IHP), cross the top
 straps. The power analysis of the block assumes the chip straps below, running north to south
 over the macro with VDD and VSS alternating. The block is fed only where a chip strap crosses a
-top strap of the same net, at 154 points per net on ASAP7 and 200 on IHP (run 20).
+top strap of the same net, at 154 points per net on ASAP7 and 200 on IHP (run 23).
 
 .. table:: Chip straps over the macro
 
@@ -226,7 +225,7 @@ on ASAP7 and 1.2 V on IHP, and applies to each rail.
    limit of the specification               2%                      3%
    block's share, from the crossings        1% (7 mV)               1.5% (18 mV)
    chip's share, down to the crossings      1% (7 mV)               1.5% (18 mV)
-   block's drop, worst rail                 0.408% (2.86 mV, VDD)   0.132% (1.58 mV, VSS)
+   block's drop, worst rail                 0.408% (2.86 mV, VDD)   0.129% (1.55 mV, VSS)
    =======================================  ======================  ======================
 
 The block's power is measured by sign-off at the typical corner, on the activity of the
@@ -325,15 +324,12 @@ random pattern, changes ``scan_in`` on the falling edge and samples ``scan_out``
 rising edge, with both clocks in phase. In run 20 it passed on both kits with the lengths above,
 4,189 flops in all. Capture is not simulated.
 
-Run 20 is the first sign-off of ``shift`` with ``scan_en`` switching as in the table above, so
-capture at the test clock is timed too. On IHP the worst ``shift`` setup path starts at
-``scan_en`` (4.375 ns at slow), and the worst ``shift`` hold slack is 0.048 ns at fast. On ASAP7
-``shift`` hold fails at every corner, on paths from ``scan_en`` with its ``cfg_clk`` budget to
-the scan enables of ``clk`` registers behind clock gates. The worst endpoint is
-``u_regs/bus_wdata[1]``, at -40.0 ps (SS), -38.4 ps (TT) and -33.9 ps (FF), and 15, 27 and 40 of
-the 12,716 hold endpoints miss. The flow did not time these paths (see Hand-off for the cause).
-Commit bcba68b repairs ``shift`` hold with ``test_mode`` free of case analysis, and no ASAP7 run
-has used it yet. ``func`` hold passes at every corner on both kits.
+Run 20 was the first sign-off of ``shift`` with ``scan_en`` switching as in the table above, so
+capture at the test clock is timed too. On ASAP7 it missed hold by 40 ps on paths from
+``scan_en`` with its ``cfg_clk`` budget to the scan enables of ``clk`` registers behind clock
+gates, which the flow did not time (see Hand-off for the cause). Since commit bcba68b the flow
+repairs ``shift`` with ``test_mode`` free of case analysis, and in run 23 the worst ``shift``
+hold slack is +3.7 ps on ASAP7 and +0.060 ns on IHP, both at the fast corner.
 
 Hand-off
 ========
@@ -415,26 +411,18 @@ the instance is timed from the Liberty models or flat.
 The hand-off check reads the manifest and the checksums, the abstract with the physical netlist,
 and then each corner and mode in a session of its own, as listed in the table. It holds the worst
 setup and hold slack of each session to sign-off's within 2 ps, since sign-off takes a reference
-pin for each corner, and within 10 ps for ASAP7 hold in ``shift``, where sign-off's copies of
-the ASAP7 libraries have no conditions on the clock-gate arcs.
+pin for each corner.
 
-In run 20 the IHP read-back passed, and no slack differed from sign-off's by more than 1.2 ps.
-On ASAP7 every file read without error and ``func`` agreed within 1.3 ps, but ``shift`` hold
-failed at every corner. The hand-off gives +25.5, +14.1 and +7.4 ps at SS, TT and FF, where
-sign-off gives the failures under Scan. The ``shift`` constraints hold ``test_mode`` at 1, and
-in the kit's libraries the ``GCLK`` arc of the ASAP7 clock gate (``ICGx1_ASAP7_75t_R``) has a
-``when`` condition under which OpenSTA passes no clock. Read with the kit's libraries, the
-hand-off therefore leaves every register behind a clock gate untimed in ``shift``, and the
-failing paths are not seen. Sign-off times with copies of the sequential libraries without that
-condition. With ``test_mode`` free of case analysis, a session with the kit's libraries reads
--40.5 ps on ``u_regs/bus_wdata[1]``, against -40.0 ps at sign-off. A chip that times the ASAP7
-block in ``shift`` with the kit's libraries must therefore remove the case analysis on
-``test_mode`` from ``frec_shift.sdc``. The IHP clock gate has no such condition.
+In the kit's libraries the ``GCLK`` arc of the ASAP7 clock gate (``ICGx1_ASAP7_75t_R``) has a
+``when`` condition under which OpenSTA passes no clock with ``test_mode`` held at 1, which
+leaves every register behind a clock gate untimed in ``shift``. Sign-off times with copies of
+the sequential libraries without that condition. The ASAP7 ``frec_shift.sdc`` therefore leaves
+``test_mode`` free of case analysis and times both of its values, a superset of the paths with
+``test_mode`` at 1. The IHP clock gate has no such condition, and its ``frec_shift.sdc`` holds
+``test_mode`` at 1.
 
-Both manifests of run 20 give the tree as ``modified``. Before sign-off, ``make signoff`` writes
-the power sources of each kit from its routed grid, and the IHP sources committed at 550ce8e
-still held the 208 crossings per net of the earlier, taller outline, where the grid of run 20
-has 200.
+In run 23 both read-backs passed all 33 lines, within 1.7 ps of sign-off on ASAP7 and 0.7 ps on
+IHP, and both manifests give the tree as ``clean``.
 
 Not covered
 ===========
@@ -446,12 +434,12 @@ The hand-off leaves these items to the chip or unchecked:
   deck. There sign-off traces the metal and vias of the GDS to the cell pins and checks that each
   n-well reaches a tap, and extracts no device. No LVS of ``frec_physical.v`` against
   ``frec.gds`` has been run.
-* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 20), but not the density
+* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 23), but not the density
   rules, and the flow draws no metal fill. The chip must fill the area of the block and check
   density. On ASAP7 the flow's deck ran 258 rules on 36 of the 96 windows of the die, and the
   11,418 markers that it found (run 20) lie in 14 rules that stock blocks break too and were not
   judged.
-* Antennas. IHP sign-off found no net that breaks an antenna rule (run 20). ASAP7 has no antenna
+* Antennas. IHP sign-off found no net that breaks an antenna rule (run 23). ASAP7 has no antenna
   rules. The LEF of neither kit has antenna figures, and a chip antenna check sees no gate or
   diode area behind the block's pins.
 * Parasitics. The Liberty models and SPEF come from the flow's extraction (OpenRCX with the kit's
@@ -460,9 +448,9 @@ The hand-off leaves these items to the chip or unchecked:
   the Liberty models of every corner are built on the nominal extraction. The row check compares
   the models with flat timing on the nominal extraction alone.
 * Loads. On IHP 12 of the 38 exchange inputs present more than the 10 fF that the constraints
-  put on an exchange output. In the slow model of run 20 the largest is ``west_in_amp[7]`` with
-  36.4 fF, most of it coupling on the wire from the pin to its input buffer. Flat timing of the
-  row sees the real load and agrees with the models within 0.062 ns. On ASAP7 every exchange
+  put on an exchange output. In the slow model of run 23 the largest is ``west_in_amp[15]`` with
+  40.3 fF, most of it coupling on the wire from the pin to its input buffer. Flat timing of the
+  row sees the real load and agrees with the models within 0.117 ns. On ASAP7 every exchange
   input stays below the 4 fF of an exchange output (largest 1.8 fF, ``east_in_amp[0]``).
 * Power views. The Liberty models have no power data, and the chip takes the figures under Power.
   These come from a simulation without cell delays, which leaves glitch power out. The IR drop is

@@ -25,7 +25,9 @@ checkout of commit 85e19b7, every stage from synthesis to the full sign-off run;
 is like run 15's. Run 19 is the ASAP7 half of it on commit 6def446 (hold margin 10 ps), with
 synthesis taken from run 18. Run 20 is ``make signoff`` on a clean checkout of commit 550ce8e,
 with the outline fixed and each repair in the stage of its cause; both rows give the full
-sign-off run, and the ASAP7 hold is the ``shift`` miss at SS.
+sign-off run, and the ASAP7 hold is the ``shift`` miss at SS. Run 23 is ``make signoff`` on a
+clean checkout of commit da7d048, with ``shift`` repaired with ``test_mode`` free; run 22, on
+commit 06e2530, was stopped at global route.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -62,6 +64,8 @@ The overflow of run 1 was not kept.
    19   ASAP7  prefix adders        final   +90.2 ps  0          +7.1 ps   0         0; ECO 0            5,453 um2    38,856
    20   IHP    prefix adders        final   +21 ps    0          +17 ps    0         0                   675,218 um2  43,640
    20   ASAP7  prefix adders        final   +94.1 ps  0          -40.0 ps  0         0; ECO 0            5,356 um2    37,510
+   23   IHP    prefix adders        final   +169 ps   0          +25 ps    0         0                   674,699 um2  43,577
+   23   ASAP7  prefix adders        final   +94.8 ps  0          +3.7 ps   0         0; ECO 0            5,357 um2    37,524
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -78,4 +82,4 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
 ``signoff_11_12.rst`` (runs 11 and 12), ``signoff_13_14.rst`` (runs 13 and 14), ``signoff_15.rst`` (run 15), ``signoff_16_17.rst``
 (runs 16 and 17), ``signoff_18_clean.rst`` (run 18), ``signoff_19_hold.rst`` (run 19) and
-``signoff_20_release.rst`` (run 20).
+``signoff_20_release.rst`` (run 20) and ``signoff_23_release.rst`` (runs 22 and 23).

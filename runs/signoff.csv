@@ -22,16 +22,16 @@ frec_sg13g2,bench_lane_throughput,1
 frec_sg13g2,bench_latency_cycles,13
 frec_sg13g2,bench_workload_end_ns,23010
 frec_sg13g2,bench_workload_start_ns,18285
-frec_sg13g2,cell_area_um2,675218
+frec_sg13g2,cell_area_um2,674699
 frec_sg13g2,core_area_um2,1.00225e+06
 frec_sg13g2,die_area_um2,1.02048e+06
 frec_sg13g2,excepted_endpoints,196
 frec_sg13g2,exceptions,15
-frec_sg13g2,hold_slack_ns,0.016514
+frec_sg13g2,hold_slack_ns,0.024793
 frec_sg13g2,max_delays_ns,5.714
 frec_sg13g2,period_ns,5.714
-frec_sg13g2,power_mw,78.0643
-frec_sg13g2,setup_slack_ns,0.021438
+frec_sg13g2,power_mw,78.0843
+frec_sg13g2,setup_slack_ns,0.168524
 frec_sg13g2,synth_cells,41704
 frec_sg13g2,timed_endpoints,21547
-frec_sg13g2,wire_length_um,1.60489e+06
+frec_sg13g2,wire_length_um,1.60095e+06

@@ -10,49 +10,47 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 20, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 20 the same way.
+Routed IHP layout of run 23, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+pins). `runs/asap7_layout.png` shows ASAP7 run 23 the same way.
 
 ## Release 1.0
 
-Release 1.0 is not named: ASAP7 is not signed off. Run 20 is `make signoff` on a clean checkout
-of commit 550ce8e, with the locked limits beside the clone. It is the first run with the fixed
-outline, each repair in the stage of its cause, `scan_en` timed in `shift`, and the hand-off.
+Release 1.0 is commit da7d048 for IHP; for ASAP7 it waits for the sign-off runs named below.
+Run 23 is `make signoff` on a clean checkout of da7d048, with the locked limits beside the
+clone (`runs/signoff_23_release.rst`). Both levels meet every limit in it.
 
-- IHP is signed off at 550ce8e. The sign-off inside the script failed only `record`, which
-  still held run 18's figures. `signoff run --record` and then `signoff run --release` on that
-  final database gave `SIGNOFF PASS frec_sg13g2` with nothing open, and every own check, the
-  hand-off and its read-back passed.
-- ASAP7 misses hold in `shift` by 40 ps at SS (-34 ps at FF), on paths from `scan_en`, with its
-  budget on `cfg_clk`, to the scan enables of registers behind clock gates. With `test_mode`
-  held at 1, the flow's timer passes no clock through the ASAP7 clock gate, whose `GCLK` arc has
-  a `when` condition, so the flow never saw these paths. Sign-off times them. The miss stands in
-  `signoff/pending`, and the hand-off read-back fails on the same paths. Every other check
-  passed. Commit bcba68b repairs `shift` hold with `test_mode` free in the tree, route and ECO
-  stages, where a session of the flow reads the same -40 ps. It needs another ASAP7 run, which
-  had not ended when this README was written.
+- IHP is signed off at da7d048. The sign-off inside the script failed only `record`, which held
+  run 20's figures. `signoff run --record` and then `signoff run --release` on that final
+  database gave `SIGNOFF PASS frec_sg13g2` with nothing open, and every own check, the hand-off
+  and its read-back (within 0.7 ps) passed.
+- ASAP7 meets hold in `shift` (+3.7 ps) and every other limit, and every own check, the hand-off
+  and its read-back (33 of 33 lines, within 1.7 ps) passed. Its sign-off inside the script
+  failed `record` and `slack`, the latter only because the `signoff/pending` row of run 20's
+  miss had nothing left to cover ("remove the row"). The row is removed. `signoff run --record`
+  and `--release` on the ASAP7 final database had not ended when this README was written, so
+  ASAP7 is not yet signed off and release 1.0 is not named for it.
 
 ## Targets
 
-Figures come from run 20 (`runs/signoff_20_release.rst`), made by `make signoff` from commit
-550ce8e; the table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of the
+Figures come from run 23 (`runs/signoff_23_release.rst`), made by `make signoff` from commit
+da7d048; the table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of the
 testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +94.1 ps; hold +0.7 ps in func, **-40.0 ps in shift (not met)** | setup +0.021 ns, hold +0.017 ns, func and shift |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +94.8 ps; hold +3.7 ps, func and shift | setup +0.169 ns, hold +0.025 ns, func and shift |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,510 placed | 43,640 placed |
+| Cells | about 45,000 / 30,000 | 37,524 placed | 43,577 placed |
 | Outline, height 1.6 times width, fixed | 60% / 58% utilization; at most 8,868 / 1,030,217 um2 | 73.872 x 117.72 um (8,696 um2), 60.0% at the floorplan | 798.72 x 1,277.64 um (1,020,476 um2), 58.0% at the floorplan |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 304, 233 and 196 ps at SS, TT, FF | 2.33, 1.49 and 1.01 ns at slow, typical, fast |
-| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | 74.7, 62.2 and 57.7 ps; sign-off 25.7 ps | 0.49, 0.32 and 0.22 ns; sign-off 0.284 ns |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 307, 233 and 197 ps at SS, TT, FF | 2.21, 1.42 and 0.97 ns at slow, typical, fast |
+| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | 75.5, 60.9 and 58.2 ps; sign-off 28.5 ps | 0.39, 0.25 and 0.17 ns; sign-off 0.176 ns |
 | SLVT share | at most 32% of cells | 0.3% | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.408% | 0.132% |
-| Power at TT on the workload | none | 18.30 mW | 78.06 mW |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 5.6 ps of 47.2 ps | passes at every corner, within 62 ps of 286 ps |
-| DRC, LVS, routing | clean | clean (DRC on 36 of 96 windows, stock-rule markers not judged) | clean |
-| Hand-off read back against sign-off | within 2 ps (10 ps ASAP7 shift hold) | 30 of 33 lines pass; shift hold fails (the paths above) | 33 of 33 lines pass, within 1.2 ps |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.409% | 0.129% |
+| Power at TT on the workload | none | 18.30 mW | 78.08 mW |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 5.4 ps of 47.2 ps | passes at every corner, within 0.117 ns of 0.286 ns |
+| DRC, LVS, routing | clean | clean (DRC on part of the die, stock-rule markers not judged) | clean |
+| Hand-off read back against sign-off | within 2 ps | 33 of 33 lines pass, within 1.7 ps | 33 of 33 lines pass, within 0.7 ps |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
@@ -66,7 +64,7 @@ Closed in this release:
 - Each class of repair is made in the stage of its cause: dead logic after synthesis, the
   `test_mode` and `scan_en` trees and tie cells at placement, setup and hold (both modes) with
   measured margins at the tree and at global route. The ECO stops on a class that belongs
-  earlier. In run 20 both IHP ECO rounds found nothing to repair, and the ASAP7 rounds added 90 hold buffers, because hold at the global-route estimate read 7 ps better than the extraction.
+  earlier. In run 23 both IHP ECO rounds found nothing to repair, and the ASAP7 rounds added 95 hold-buffer cells, because hold at the global-route estimate read about 8 ps better than the extraction.
 - The hold margins rest on measurements (`make hold-extraction`, the row check's hold inside
   each instance), recorded in `runs/signoff_20_release.rst`.
 - `shift` times `scan_en` switching on both clocks, so shift and capture are timed at 20 ns.
@@ -75,19 +73,21 @@ Closed in this release:
 - `make handoff` builds the hand-off views and `make handoff-check` reads them back.
 
 Open:
-- ASAP7 hold in `shift` (above), in `signoff/pending`. Release 1.0 waits for it.
-- The ASAP7 ECO round restarted three times on pins without access (`DRT-1231`) beside its 90
-  hold buffers. Hold repair at global route with the estimate's measured error would leave
-  the ECO nothing to do.
+- ASAP7 `signoff run --record` and `--release` on run 23's final database (above).
+- The ASAP7 ECO round restarted three times on the same pins without access (`DRT-1231`)
+  beside its 95 hold-buffer cells, in runs 20 and 23. Repairing hold at global route to the
+  estimate's measured error (13 ps) inserted 2,211 buffers instead (run 22), so the ECO keeps
+  this work.
 - The port budgets count from the register nearest the mean clock arrival over the corners
   that a session loads. The flow loads two and sign-off one, so their hold at the exchange
-  ports differs by a few ps (IHP run 20: +0.027 ns in the flow, +0.017 ns at sign-off).
+  ports differs by a few ps (IHP run 23: +0.008 ns in the flow, +0.025 ns at sign-off).
 - The hand-off SDC keeps one resolved `-reference_pin` per clock, so the reading tool must
-  support it. Sign-off's ASAP7 library copies drop the clock-gate `when` conditions, so the
-  ASAP7 shift-hold read-back is held to 10 ps.
+  support it. The ASAP7 hand-off `shift` constraints leave `test_mode` free, because with it
+  held at 1 OpenSTA passes no clock through the kit's clock gate.
 - `make signoff` regenerates the committed power-source points before sign-off, so a new outline
-  leaves the checkout modified and the hand-off manifest says so. Its closing count also
-  counts report lines that it echoes after a failed step.
+  leaves the checkout modified and the hand-off manifest says so (both read `clean` in run 23).
+  Run 23's closing count (26 passed, 6 failed) counts report lines that the script echoed
+  after a failed step; commit a843efb indents them.
 - Two control mutants of the register path survive (`abandon`, `done_sync`): with the
   interface's three low edges after a withdrawal they change nothing at the ports, and with one
   edge the design itself acknowledges the next request wrongly, which the interface forbids
@@ -98,7 +98,7 @@ Open:
 
 The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change. The terms of the
 prefix adders that no later level reads, kept through mapping by their `keep` attribute, are
-removed by the floorplan stage (1,099 cells on ASAP7 and 599 on IHP in run 20). Coverage is 100%
+removed by the floorplan stage (1,099 cells on ASAP7 and 599 on IHP in runs 20 and 23). Coverage is 100%
 of lines and branches and runs in CI.
 
 ## Tools
@@ -119,7 +119,7 @@ its cases and `signoff run --early`. It took 7 minutes on this machine for commi
 6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
 `signoff run` in full and the project's own checks (IR half, scan flush, targets, four-state
 run, row check, hold extraction), builds the hand-off and reads it back, and prints a line for
-each. Run 20 took 1 h 25 min for IHP and about 4 hours for ASAP7, side by side, most of the ASAP7 time in detailed routing and four ECO attempts.
+each. Run 23 took 56 min for IHP and 3 h 19 min for ASAP7, side by side, most of the ASAP7 time in detailed routing and four ECO attempts.
 
 `make handoff KIT=asap7` (or `KIT=sg13g2`) writes the hand-off views of the final database into
 `build/KIT/handoff/`: GDS, LEF abstract, late and early Liberty at each corner, the timing and
