@@ -4,19 +4,19 @@ frec_asap7,bench_lane_throughput,1
 frec_asap7,bench_latency_cycles,13
 frec_asap7,bench_workload_end_ns,16704
 frec_asap7,bench_workload_start_ns,15915
-frec_asap7,cell_area_um2,5355.98
+frec_asap7,cell_area_um2,5357
 frec_asap7,core_area_um2,8364.49
 frec_asap7,die_area_um2,8696.21
 frec_asap7,excepted_endpoints,196
 frec_asap7,exceptions,15
-frec_asap7,hold_slack_ns,-0.039997
+frec_asap7,hold_slack_ns,0.003739
 frec_asap7,max_delays_ns,0.943
 frec_asap7,period_ns,0.943
-frec_asap7,power_mw,18.2961
-frec_asap7,setup_slack_ns,0.094114
+frec_asap7,power_mw,18.2966
+frec_asap7,setup_slack_ns,0.094768
 frec_asap7,synth_cells,37084
 frec_asap7,timed_endpoints,21547
-frec_asap7,wire_length_um,147761
+frec_asap7,wire_length_um,147762
 frec_sg13g2,bench_cycles,4048
 frec_sg13g2,bench_lane_throughput,1
 frec_sg13g2,bench_latency_cycles,13

@@ -27,8 +27,9 @@ clone (`runs/signoff_23_release.rst`). Both levels meet every limit in it.
   and its read-back (33 of 33 lines, within 1.7 ps) passed. Its sign-off inside the script
   failed `record` and `slack`, the latter only because the `signoff/pending` row of run 20's
   miss had nothing left to cover ("remove the row"). The row is removed. `signoff run --record`
-  and `--release` on the ASAP7 final database had not ended when this README was written, so
-  ASAP7 is not yet signed off and release 1.0 is not named for it.
+  on the ASAP7 final database then gave `SIGNOFF PASS frec_asap7` and wrote the figures;
+  `signoff run --release` had not ended when this README was written, so release 1.0 is not yet
+  named for ASAP7.
 
 ## Targets
 
@@ -73,7 +74,7 @@ Closed in this release:
 - `make handoff` builds the hand-off views and `make handoff-check` reads them back.
 
 Open:
-- ASAP7 `signoff run --record` and `--release` on run 23's final database (above).
+- ASAP7 `signoff run --release` on run 23's final database (above).
 - The ASAP7 ECO round restarted three times on the same pins without access (`DRT-1231`)
   beside its 95 hold-buffer cells, in runs 20 and 23. Repairing hold at global route to the
   estimate's measured error (13 ps) inserted 2,211 buffers instead (run 22), so the ECO keeps
