@@ -19,8 +19,7 @@ sign-off, the project's own checks and the hand-off.
    ==========  =============================================  ======================
    Check       ASAP7                                          IHP
    ==========  =============================================  ======================
-   sign-off    every limit met; ``--record`` and              ``SIGNOFF PASS``
-               ``--release`` not yet ended
+   sign-off    ``SIGNOFF PASS``                               ``SIGNOFF PASS``
    own checks  pass                                           pass
    ==========  =============================================  ======================
 
@@ -30,7 +29,8 @@ on the same final database gave ``SIGNOFF PASS frec_sg13g2``.
 
 On ASAP7 every limit is met, ``shift`` hold included (+3.7 ps). Inside ``make signoff`` its
 sign-off failed ``record`` and ``slack``, the latter only because the ``signoff/pending`` row of
-run 20's ``shift`` hold miss had nothing left to cover. The row is removed.
+run 20's ``shift`` hold miss had nothing left to cover. With the row removed,
+``signoff run --record`` and then ``signoff run --release`` gave ``SIGNOFF PASS frec_asap7``.
 
 Row requirements
 ================

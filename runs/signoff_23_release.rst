@@ -8,8 +8,11 @@ the locked limits beside the clone, so that ``lock`` ran on both levels. Both le
 ``record``, and ``signoff run --record`` and ``--release`` on its final database then passed. On
 ASAP7, hold in ``shift`` is met at +3.7 ps, and its sign-off failed ``slack`` only because the
 ``signoff/pending`` row of run 20's miss had nothing left to cover (``remove the row``), and
-``record``; the ASAP7 ``--record`` and ``--release`` runs on its final database with the row
-removed had not ended when this record was written.
+``record``. With the row removed, ``signoff run --record`` and then ``signoff run --release``
+on its final database, in a second checkout of da7d048, gave ``SIGNOFF PASS frec_asap7`` with
+nothing open::
+
+   SIGNOFF PASS frec_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Changes since run 20
 --------------------

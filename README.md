@@ -15,21 +15,22 @@ pins). `runs/asap7_layout.png` shows ASAP7 run 23 the same way.
 
 ## Release 1.0
 
-Release 1.0 is commit da7d048 for IHP; for ASAP7 it waits for the sign-off runs named below.
-Run 23 is `make signoff` on a clean checkout of da7d048, with the locked limits beside the
-clone (`runs/signoff_23_release.rst`). Both levels meet every limit in it.
+Release 1.0 is commit da7d048, signed off on both kits. Run 23 is `make signoff` on a clean
+checkout of da7d048, with the locked limits beside the clone (`runs/signoff_23_release.rst`).
+Both levels meet every limit in it, and every own check, the row check, the hand-off and its
+read-back passed on both.
 
-- IHP is signed off at da7d048. The sign-off inside the script failed only `record`, which held
-  run 20's figures. `signoff run --record` and then `signoff run --release` on that final
-  database gave `SIGNOFF PASS frec_sg13g2` with nothing open, and every own check, the hand-off
-  and its read-back (within 0.7 ps) passed.
-- ASAP7 meets hold in `shift` (+3.7 ps) and every other limit, and every own check, the hand-off
-  and its read-back (33 of 33 lines, within 1.7 ps) passed. Its sign-off inside the script
-  failed `record` and `slack`, the latter only because the `signoff/pending` row of run 20's
-  miss had nothing left to cover ("remove the row"). The row is removed. `signoff run --record`
-  on the ASAP7 final database then gave `SIGNOFF PASS frec_asap7` and wrote the figures;
-  `signoff run --release` had not ended when this README was written, so release 1.0 is not yet
-  named for ASAP7.
+- IHP: the sign-off inside the script failed only `record`, which held run 20's figures.
+  `signoff run --record` and then `signoff run --release` on that final database gave
+  `SIGNOFF PASS frec_sg13g2` with nothing open. Read-back within 0.7 ps.
+- ASAP7: hold in `shift` is met (+3.7 ps; run 20 missed it by 40 ps). The sign-off inside the
+  script failed `record` and `slack`, the latter only because the `signoff/pending` row of run
+  20's miss had nothing left to cover ("remove the row"). With the row removed,
+  `signoff run --record` and then `signoff run --release` on that final database gave
+  `SIGNOFF PASS frec_asap7` with nothing open. Read-back 33 of 33 lines within 1.7 ps.
+
+Later commits change the documents, `runs/`, `signoff/pending` and the closing count of
+`scripts/signoff.sh` (a843efb), none of the design, constraints or flow stages.
 
 ## Targets
 
@@ -74,7 +75,6 @@ Closed in this release:
 - `make handoff` builds the hand-off views and `make handoff-check` reads them back.
 
 Open:
-- ASAP7 `signoff run --release` on run 23's final database (above).
 - The ASAP7 ECO round restarted three times on the same pins without access (`DRT-1231`)
   beside its 95 hold-buffer cells, in runs 20 and 23. Repairing hold at global route to the
   estimate's measured error (13 ps) inserted 2,211 buffers instead (run 22), so the ECO keeps
