@@ -30,7 +30,9 @@ read-back passed on both.
   `SIGNOFF PASS frec_asap7` with nothing open. Read-back 33 of 33 lines within 1.7 ps.
 
 Later commits change the documents, `runs/`, `signoff/pending` and the closing count of
-`scripts/signoff.sh` (a843efb), none of the design, constraints or flow stages.
+`scripts/signoff.sh` (a843efb), none of the design, constraints or flow stages. The release
+commit itself still lists run 20's `shift` hold row in `signoff/pending`; it is removed at
+c37c8cf, which is the state that the record and release runs used.
 
 ## Targets
 
