@@ -22,7 +22,7 @@ SETTINGS := flow/open.tcl flow/$(KIT)/kit.tcl
 SDC := constraints/$(KIT)/func.sdc
 SHIFT_SDC := constraints/$(KIT)/shift.sdc
 
-.PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases picture layout-picture FORCE
+.PHONY: synth floorplan grid scan global place ci-flow floorplan-check floorplan-check-cases tie-check-case picture layout-picture FORCE
 
 synth: $(BUILD)/synth/frec.v
 floorplan: $(BUILD)/floorplan.odb
@@ -40,8 +40,12 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The key names the netlist edits below, without the checkout's path.
+SYNTH_EDITS = -e 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' -e 's|$(CURDIR)/||g'
+SYNTH_EDITS_KEY := edits: signed keyword, checkout path
+
 $(BUILD)/keys/synth: FORCE
-	$(call write_key,$(RTL) flow/$(KIT)/config.mk $(SDC),$(ORFS_ARGS))
+	$(call write_key,$(RTL) flow/$(KIT)/config.mk $(SDC),$(ORFS_ARGS) $(SYNTH_EDITS_KEY))
 $(BUILD)/keys/floorplan: $(BUILD)/keys/synth FORCE
 	$(call write_key,$< $(SETTINGS) flow/modules.tcl flow/floorplan.tcl)
 $(BUILD)/keys/grid: $(BUILD)/keys/floorplan FORCE
@@ -56,7 +60,9 @@ $(BUILD)/keys/place: $(BUILD)/keys/global FORCE
 # synthesis
 # ORFS stops at its Yosys netlist, because OpenSTA's Verilog reader rejects the signed module
 # ports of the hierarchical netlist. The keyword means nothing in a gate netlist, so it is
-# stripped from the declarations.
+# stripped from the declarations. Yosys names the result wires of RTL functions, and its source
+# attributes, after the checkout's absolute path, and OpenROAD orders nets by name, so a clone in
+# another folder placed the same logic differently. The path is cut from the netlist.
 $(BUILD)/synth/frec.v: $(BUILD)/keys/synth
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/objects $(ORFS_WORK)/reports
 	mkdir -p $(ORFS_WORK) $(@D) $(BUILD)/logs
@@ -64,8 +70,9 @@ $(BUILD)/synth/frec.v: $(BUILD)/keys/synth
 	    DESIGN_CONFIG=$(CURDIR)/flow/$(KIT)/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
 	    NUM_CORES=$(THREADS) $(ORFS_ARGS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v \
 	    > $(CURDIR)/$(BUILD)/logs/synth.log 2>&1 || (tail $(CURDIR)/$(BUILD)/logs/synth.log; exit 1)
-	sed -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ORFS_RESULTS)/1_2_yosys.v > $@.new
+	sed -E $(SYNTH_EDITS) $(ORFS_RESULTS)/1_2_yosys.v > $@.new
 	mv $@.new $@
+	@echo "fingerprint synth: netlist $$(md5sum < $@ | cut -d' ' -f1)" | tee -a $(BUILD)/logs/synth.log
 
 # project stages
 $(BUILD)/modules.txt: $(BUILD)/keys/floorplan $(BUILD)/synth/frec.v
@@ -105,6 +112,12 @@ floorplan-check-cases:
 	    test $$? -eq 1 && grep -q "^FAIL outline" $(BUILD)/logs/floorplan_wider_die.log && \
 	    echo "wider-die case: outline check failed as expected"
 
+# The ECO's tie check must pass an antenna diode on a tie net of eight flops and list the net
+# once a ninth flop joins it.
+tie-check-case:
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/tie_diode.tcl > $(BUILD)/logs/tie_diode.log 2>&1; status=$$?; \
+	    grep -E "^(diode|ninth|FAIL)" $(BUILD)/logs/tie_diode.log; test $$status -eq 0 && grep -q "^ninth load: the tie net is listed" $(BUILD)/logs/tie_diode.log
+
 # continuous integration
 # Synthesis through global placement, whose stage checks stop on unconstrained endpoints,
 # unmatched SDC names and unconnected supplies, then the floorplan check and the early sign-off.
@@ -112,6 +125,7 @@ ci-flow: $(BUILD)/global.odb
 	status=0; \
 	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check || status=1; \
 	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb floorplan-check-cases || status=1; \
+	$(MAKE) -f flow.mk KIT=$(KIT) CHECK_DB=$(BUILD)/global.odb tie-check-case || status=1; \
 	signoff run signoff/frec_$(KIT).toml --early $(BUILD)/global.odb --out $(BUILD)/early || status=1; \
 	exit $$status
 

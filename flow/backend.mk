@@ -1,6 +1,6 @@
 .PHONY: cts route eco final
 
-ECO_SCRIPTS := flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl flow/keep_out.tcl
+ECO_SCRIPTS := flow/extract.tcl flow/tie_loads.tcl flow/clock_trim.tcl flow/eco.tcl flow/keep_out.tcl
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] $kit backend.tcl]
 # timing before the tree
 set scan_en_free 0
 read_sdc constraints/$kit/func.sdc
-source $rc_script
+source_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -24,8 +24,9 @@ detailed_placement
 # The port budgets follow the mean clock arrival, which only exists once the tree is built,
 # so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/$kit/func.sdc
-set_propagated_clock [all_clocks]
+set annotate {estimate_parasitics -placement}
+estimate_parasitics -placement
+read_mode func
 
 # pad early branches
 # The tree builder balances gated against free branches only to about one buffer delay. A
@@ -34,6 +35,7 @@ set_propagated_clock [all_clocks]
 if {[info exists balance_rounds]} {
     source [file join [file dirname [info script]] balance.tcl]
     detailed_placement
+    read_mode func
 }
 estimate_parasitics -placement
 report_worst_slack -max
@@ -71,4 +73,5 @@ read_mode func
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
+fingerprint cts
 write_db $build/cts.odb

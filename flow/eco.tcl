@@ -8,11 +8,15 @@ set scan_en_free 0
 set ::clock_tree_built 1
 read_sdc constraints/$kit/func.sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+source_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/routed_$corner.spef
+set annotate {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/routed_$corner.spef
+    }
 }
+eval $annotate
+read_mode func
 
 # worst slacks in both modes, as sign-off times them
 proc worst_slacks {} {
@@ -71,18 +75,8 @@ if {[llength $dead]} {
 # tie cells and port buffers
 # Placement splits every tie net and buffers every input port but the clocks. A class left to
 # this stage would be placement's work done after routing, so the stage stops on it.
-set tie_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]
-                && [llength [$net getITerms]] - 1 > 8} {
-            lappend tie_nets [$net getName]
-        }
-    }
-}
+source [file join [file dirname [info script]] tie_loads.tcl]
+set tie_nets [overloaded_tie_nets $block 8]
 if {[llength $tie_nets]} {
     error "[llength $tie_nets] tie nets with more than 8 loads: [lrange $tie_nets 0 9]"
 }
@@ -191,9 +185,6 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical} {
         estimate_parasitics -placement
         puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over their slew or capacitance limit, estimated from placement"
         repair_design
-        foreach corner {slow fast} {
-            read_spef -corner $corner $build/routed_$corner.spef
-        }
         read_mode func
     }
     if {$setup < 0} {
@@ -330,6 +321,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical} {
     }
     source [file join [file dirname [info script]] keep_out.tcl]
 
+    set annotate {estimate_parasitics -global_routing}
     estimate_parasitics -global_routing
     lassign [worst_slacks] setup hold shift_hold
     puts [format "after eco, changed nets from global routes: worst setup slack %.4g, worst hold slack %.4g, worst shift hold slack %.4g" \
@@ -341,4 +333,5 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical} {
 report_worst_slack -max
 report_tns
 report_design_area
+fingerprint eco
 write_db $build/eco.odb

@@ -9,7 +9,7 @@ source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 # adjust_rc scales the extraction as it came from the rules, not the last adjustment.
-foreach {corner factor} [dict get {asap7 {slow 1.0 fast 1.0} sg13g2 {slow 1.12 fast 0.88}} $kit] {
+foreach {corner factor} $rc_factors {
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $build/[file rootname $::env(SPEF_OUTPUT)]_$corner.spef
 }

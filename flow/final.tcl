@@ -39,15 +39,17 @@ exec klayout -zz -rd design_name=frec -rd in_def=$final/frec.def -rd in_files=[j
 # timing from extracted parasitics
 set scan_en_free 0
 set ::clock_tree_built 1
-read_sdc constraints/$kit/func.sdc
-set_propagated_clock [all_clocks]
 source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final/frec.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $final/frec.spef
+set annotate {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $final/frec.spef
+    }
 }
+eval $annotate
+read_mode func
 foreach corner {slow fast} {
     report_clock_latency -clocks clk -scenes $corner
     report_clock_skew -scenes $corner
@@ -58,3 +60,4 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
+fingerprint final

@@ -408,4 +408,5 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+fingerprint floorplan
 write_db $build/floorplan.odb

@@ -7,7 +7,7 @@ tee -variable sdc_report "read_sdc constraints/$kit/func.sdc"
 if {[regexp {STA-\d+\][^\n]*not found} $sdc_report unmatched]} {
     error "constraints/$kit/func.sdc: $unmatched"
 }
-source $rc_script
+source_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -18,6 +18,93 @@ set dbu [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
 insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer -location \
     [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+
+# exchange buffers at their pins
+# Global placement pulls a port buffer towards its loads, on IHP up to 126 um from its exchange
+# pin, and in a row the neighbour's exchange flop drives that wire. Each exchange buffer is placed
+# in the free site nearest its pin, inputs first, and fixed with its pin net. The strip between
+# the core edge and the lane regions holds them.
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] $row
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set edge_depth [expr {round($region_edge * $dbu)}]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_at {y x0 x1} {
+    if {![dict exists $::taken $y]} {
+        return 1
+    }
+    foreach span [dict get $::taken $y] {
+        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set exchange_buffers {}
+foreach direction {INPUT OUTPUT} {
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        if {[$bterm getIoType] ne $direction || ![regexp {^(west|east)_(in|out)_} [$bterm getName] -> side]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set buffers [lmap iterm [$net getITerms] {
+            expr {[[[$iterm getInst] getMaster] getName] eq $port_buffer ? [$iterm getInst] : [continue]}
+        }]
+        if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+            error "exchange port [$bterm getName] has no buffer of its own"
+        }
+        set buffer [lindex $buffers 0]
+        set width [[$buffer getMaster] getWidth]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set best {}
+        foreach y $row_ys {
+            set row [dict get $rows $y]
+            set box [$row getBBox]
+            set origin [lindex [$row getOrigin] 0]
+            set sites [expr {([$box xMax] - $origin - $width) / $site_width}]
+            for {set step 0} {$step * $site_width + $width <= $edge_depth} {incr step} {
+                set x [expr {$origin + ($side eq "west" ? $step : $sites - $step) * $site_width}]
+                if {[free_at $y $x [expr {$x + $width}]]} {
+                    set cost [expr {abs($x + $width / 2 - [$pin_box xCenter]) + abs($y + $row_height / 2 - [$pin_box yCenter])}]
+                    if {![llength $best] || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $x $y]
+                    }
+                    break
+                }
+            }
+        }
+        if {![llength $best]} {
+            error "no free site within [expr {$edge_depth / double($dbu)}] um of [$bterm getName]"
+        }
+        lassign $best cost row x y
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        lappend exchange_buffers $buffer $net
+    }
+}
+
+# A cell marked do-not-touch gets no supply from global_connect, so its pins are connected first.
+global_connect
+foreach {buffer net} $exchange_buffers {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "exchange buffers fixed at their pins: [expr {[llength $exchange_buffers] / 2}]"
 
 # global placement
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
@@ -202,4 +289,5 @@ if {$unconnected} {
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+fingerprint global
 write_db $build/global.odb

@@ -58,4 +58,5 @@ foreach layer_name $edge_layers {
     }
 }
 
+fingerprint grid
 write_db $build/grid.odb

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] open.tcl]
 # in the shift mode at 20 ns. Hold of the shift paths is repaired once the clock tree is built.
 set scan_en_free 0
 read_sdc constraints/$kit/func.sdc
-source $rc_script
+source_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -132,4 +132,5 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
 report_design_area
 report_cell_usage
+fingerprint place
 write_db $build/placed.odb

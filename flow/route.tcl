@@ -8,7 +8,7 @@ set scan_en_free 0
 set ::clock_tree_built 1
 read_sdc constraints/$kit/func.sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+source_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -34,7 +34,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+set annotate {estimate_parasitics -global_routing}
 estimate_parasitics -global_routing
+read_mode func
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -111,4 +113,5 @@ unset_case_analysis [get_ports test_mode]
 report_worst_slack -min
 read_mode func
 report_design_area
+fingerprint route
 write_db $build/routed.odb

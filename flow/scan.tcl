@@ -40,4 +40,5 @@ foreach inst $plain {
 puts "scan flops [llength $plain]"
 
 global_connect
+fingerprint scan
 write_db $build/scan.odb

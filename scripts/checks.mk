@@ -53,7 +53,10 @@ ir-half-case:
 # database, since it reads both from its build folder.
 HOLD_FAST_asap7 := FF
 HOLD_FAST_sg13g2 := fast_1p32V_m40C
+HOLD_SLOW_asap7 := SS
+HOLD_SLOW_sg13g2 := slow_1p08V_125C
 HOLD_SIGNOFF_SPEF ?= build/signoff/frec_$(KIT)/parasitics/$(HOLD_FAST_$(KIT)).spef
+PORT_SPEF_SLOW ?= build/signoff/frec_$(KIT)/parasitics/$(HOLD_SLOW_$(KIT)).spef
 HOLD_MODULES ?= build/$(KIT)/modules.txt
 HOLD_BUILD = $(CHECKS_BUILD)/hold
 hold-extraction: CHECK_DB = build/$(KIT)/final/frec.odb
@@ -65,5 +68,6 @@ hold-extraction:
 	$(CHECKS_ENV) FLOW_BUILD=$(HOLD_BUILD) FLOW_INPUT=frec.odb SPEF_OUTPUT=flow $(CHECKS_OPENROAD) flow/extract.tcl \
 	    > $(HOLD_BUILD)/extract.log 2>&1 || { tail $(HOLD_BUILD)/extract.log; exit 1; }
 	$(CHECKS_ENV) HOLD_LOGS=$(HOLD_BUILD) HOLD_FLOW_SPEF=$(HOLD_BUILD)/flow_fast.spef HOLD_SIGNOFF_SPEF=$(HOLD_SIGNOFF_SPEF) \
+	    PORT_SPEF_slow=$(PORT_SPEF_SLOW) PORT_SPEF_fast=$(HOLD_SIGNOFF_SPEF) \
 	    $(CHECKS_OPENROAD) scripts/hold_extraction.tcl > $(HOLD_BUILD)/hold_extraction.log 2>&1; status=$$?; \
 	    cat $(HOLD_BUILD)/hold_extraction.log; exit $$status

@@ -17,10 +17,11 @@ if {[info exists ::env(HOLD_SPEF)]} {
     }
     read_db $database
 
-    # The constraints are read before the SPEF, as in the ECO stage, so that both sessions take
-    # the same reference pin for the port budgets and differ by their parasitics alone.
+    # The constraints are read on the parasitics, as in the flow and at sign-off, and the SPEF
+    # once more after them for the port loads.
     set ::scan_en_free 1
     set ::clock_tree_built 1
+    read_spef $::env(HOLD_SPEF)
     read_sdc constraints/$kit/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(HOLD_SPEF)
@@ -34,6 +35,60 @@ if {[info exists ::env(HOLD_SPEF)]} {
         }
     }
     puts "timed $mode $timed"
+    exit 0
+}
+
+# worst port paths, on sign-off's parasitics
+# The flow's sessions load the slow and fast corners together, sign-off's one corner each. Both
+# read the constraints after the SPEF, so the port budgets count from the register that each
+# session finds nearest the mean clock arrival.
+if {[info exists ::env(PORT_CORNERS)]} {
+    set mode $::env(PORT_MODE)
+    set corners $::env(PORT_CORNERS)
+    if {$message_script ne ""} {
+        source $message_script
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library $libraries($corner) {
+            read_liberty -corner $corner $library
+        }
+    }
+    read_db $database
+    proc annotate {} {
+        foreach corner $::corners {
+            read_spef -corner $corner $::env(PORT_SPEF_$corner)
+        }
+    }
+    set ::clock_tree_built 1
+    annotate
+    read_sdc constraints/$kit/$mode.sdc
+    set_propagated_clock [all_clocks]
+    if {$kit eq "asap7" && $mode eq "shift"} {
+        unset_case_analysis [get_ports test_mode]
+    }
+    annotate
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        puts "reference [join [split $key ,]]"
+    }
+    set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|cfg_clk)$}]
+    foreach corner $corners {
+        foreach {side delay} {max max min min} {
+            foreach {group paths} [list inputs [find_timing_paths -from [get_ports $inputs] -path_delay $delay \
+                    -corner $corner -group_path_count 1 -sort_by_slack] \
+                    outputs [find_timing_paths -to [all_outputs] -path_delay $delay -corner $corner \
+                    -group_path_count 1 -sort_by_slack]] {
+                set worst ""
+                foreach path $paths {
+                    set slack [sta::time_sta_ui [$path slack]]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                puts "port $corner $group $delay $worst"
+            }
+        }
+    }
     exit 0
 }
 
@@ -126,4 +181,68 @@ foreach mode {func shift} {
     puts [format "%s: difference largest %.4f %s, lowest %.4f, median %.4f" \
         $mode $largest $unit $lowest [median $differences]]
 }
-exit 0
+
+# port paths, the flow's two corners against one corner a session
+set limit [dict get {asap7 1.0 sg13g2 0.001} $kit]
+set status 0
+foreach variable {PORT_SPEF_slow PORT_SPEF_fast} {
+    if {![file exists $::env($variable)]} {
+        puts "hold extraction: no SPEF $::env($variable)"
+        exit 1
+    }
+}
+puts ""
+puts "worst port slack on sign-off's SPEF, the flow's session of slow and fast against one corner a session"
+foreach mode {func shift} {
+    foreach {session corners} {flow {slow fast} single_slow slow single_fast fast} {
+        set log $logs/port_${session}_$mode.log
+        if {[catch {exec env PORT_MODE=$mode PORT_CORNERS=$corners openroad -no_init -no_splash -exit \
+                -threads 4 [info script] >& $log} message]} {
+            puts "hold extraction: the $session $mode port session failed, see $log"
+            exit 1
+        }
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        foreach line [split $text \n] {
+            if {[regexp {^port (slow|fast) (inputs|outputs) (max|min) (\S+)$} $line -> corner group delay slack]} {
+                if {![string is double -strict $slack]} {
+                    puts "hold extraction: no $group $delay path at $corner in $log"
+                    exit 1
+                }
+                set ports([expr {$session eq "flow" ? "flow" : "single"}],$mode,$corner,$group,$delay) $slack
+            } elseif {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+                puts "$mode $session reference $clock $pin"
+            } elseif {[string match port* $line] || [string match reference* $line]} {
+                puts "hold extraction: unparsed line in $log: $line"
+                exit 1
+            }
+        }
+    }
+    puts [format "%-6s %-5s %-8s %-6s %10s %10s %10s" mode corner ports check flow single difference]
+    foreach corner {slow fast} {
+        foreach group {inputs outputs} {
+            foreach {delay check} {max setup min hold} {
+                foreach session {flow single} {
+                    if {![info exists ports($session,$mode,$corner,$group,$delay)]} {
+                        puts "hold extraction: no $session $group $check figure at $corner in $mode"
+                        exit 1
+                    }
+                }
+                set flow $ports(flow,$mode,$corner,$group,$delay)
+                set single $ports(single,$mode,$corner,$group,$delay)
+                set difference [expr {$single - $flow}]
+                puts [format "%-6s %-5s %-8s %-6s %10.4f %10.4f %10.4f" $mode $corner $group $check $flow $single $difference]
+                if {abs($difference) > $limit} {
+                    set status 1
+                }
+            }
+        }
+    }
+}
+if {$status} {
+    puts "FAIL ports: the flow's worst port slack differs from one corner a session by more than $limit $unit"
+} else {
+    puts "PASS ports: the flow's worst port slack is within $limit $unit of one corner a session at each corner"
+}
+exit $status

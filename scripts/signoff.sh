@@ -25,6 +25,11 @@ level() {
   threads=$2
   final=build/$kit/final
   run layout-$kit make -f flow.mk final views KIT=$kit THREADS=$threads
+
+  # one line a stage, for comparing builds
+  for stage in synth floorplan grid scan global place cts route eco eco2 final; do
+    grep -h "^fingerprint" build/$kit/logs/$stage.log 2>/dev/null || echo "fingerprint $stage: none"
+  done
   if [ ! -f $final/frec.gds ]; then
     echo "FAIL $kit: no GDS, the checks below did not run"
     return

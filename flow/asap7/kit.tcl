@@ -23,6 +23,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 set rc_script $platform/setRC.tcl
+set rc_factors {slow 1.0 fast 1.0}
 set slvt_pattern *_ASAP7_75t_SL
 
 # floorplan

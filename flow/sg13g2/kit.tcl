@@ -8,6 +8,7 @@ set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set rc_script $platform/setRC.tcl
+set rc_factors {slow 1.12 fast 0.88}
 set slvt_pattern {}
 
 # floorplan
