@@ -22,8 +22,8 @@ insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_bu
 # exchange buffers at their pins
 # Global placement pulls a port buffer towards its loads, on IHP up to 126 um from its exchange
 # pin, and in a row the neighbour's exchange flop drives that wire. Each exchange buffer is placed
-# in the free site nearest its pin, inputs first, and fixed with its pin net. The strip between
-# the core edge and the lane regions holds them.
+# in the free site nearest its pin, inputs first, and fixed for global placement. The strip
+# between the core edge and the lane regions holds them.
 set rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -108,6 +108,14 @@ puts "exchange buffers fixed at their pins: [expr {[llength $exchange_buffers] /
 
 # global placement
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
+
+# Hold repair stops with an error where the only load of a flop is a do-not-touch cell, so the
+# exchange buffers keep their sites but can be sized and take delay cells on their inner side.
+# Only the pin nets stay untouched.
+foreach {buffer net} $exchange_buffers {
+    $buffer setDoNotTouch 0
+    $buffer setPlacementStatus PLACED
+}
 
 # clock of each flop
 # A flop's clock is traced back through clock gates and buffers to its port.

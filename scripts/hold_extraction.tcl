@@ -72,12 +72,17 @@ if {[info exists ::env(PORT_CORNERS)]} {
         puts "reference [join [split $key ,]]"
     }
     set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|cfg_clk)$}]
+    # A search frees the path ends of the one before, so each is read at once.
     foreach corner $corners {
-        foreach {side delay} {max max min min} {
-            foreach {group paths} [list inputs [find_timing_paths -from [get_ports $inputs] -path_delay $delay \
-                    -corner $corner -group_path_count 1 -sort_by_slack] \
-                    outputs [find_timing_paths -to [all_outputs] -path_delay $delay -corner $corner \
-                    -group_path_count 1 -sort_by_slack]] {
+        foreach delay {max min} {
+            foreach group {inputs outputs} {
+                if {$group eq "inputs"} {
+                    set paths [find_timing_paths -from [get_ports $inputs] -path_delay $delay -corner $corner \
+                        -group_path_count 1 -sort_by_slack]
+                } else {
+                    set paths [find_timing_paths -to [all_outputs] -path_delay $delay -corner $corner \
+                        -group_path_count 1 -sort_by_slack]
+                }
                 set worst ""
                 foreach path $paths {
                     set slack [sta::time_sta_ui [$path slack]]
