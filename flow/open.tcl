@@ -105,8 +105,8 @@ proc in_synchronizer {name} {
 
 # stage fingerprint
 # One line a stage, so that two builds can be compared stage by stage. The checksum covers the
-# netlist's connectivity, the lengths come from placement and routing, and the clock figures
-# from the registers' own latencies at each corner.
+# netlist's connectivity and the clock figures come from the registers' own latencies at each
+# corner. The router logs its own wire length.
 proc fingerprint {stage} {
     set block [ord::get_db_block]
     set netlist $::build/fingerprint.v
@@ -115,7 +115,6 @@ proc fingerprint {stage} {
     file delete $netlist
 
     set hpwl 0
-    set wire 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -142,13 +141,10 @@ proc fingerprint {stage} {
             set ys [lsort -integer $ys]
             incr hpwl [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
         }
-        if {[$net getWire] ne "NULL"} {
-            incr wire [[$net getWire] getLength]
-        }
     }
     set dbu [$block getDbUnitsPerMicron]
-    set line [format "fingerprint %s: netlist %s, %d cells, HPWL %.0f um, wire %.0f um" $stage $checksum \
-        [llength [$block getInsts]] [expr {$hpwl / double($dbu)}] [expr {$wire / double($dbu)}]]
+    set line [format "fingerprint %s: netlist %s, %d cells, HPWL %.0f um" $stage $checksum \
+        [llength [$block getInsts]] [expr {$hpwl / double($dbu)}]]
 
     if {[llength [all_clocks]]} {
         append line [format ", setup %.4f, hold %.4f" [sta::worst_slack -max] [sta::worst_slack -min]]
