@@ -5,7 +5,7 @@ CHECKS_BUILD = build/checks/$(KIT)
 CHECKS_ENV = FLOW_KIT=$(KIT) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) TMPDIR=/tmp
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: scan-flush scan-flush-case targets targets-case ir-half ir-half-case hold-extraction
+.PHONY: scan-flush scan-flush-case targets targets-case ir-half ir-half-case hold-extraction hold-extraction-case
 
 # scan shift through every chain
 scan-flush:
@@ -71,3 +71,13 @@ hold-extraction:
 	    PORT_SPEF_slow=$(PORT_SPEF_SLOW) PORT_SPEF_fast=$(HOLD_SIGNOFF_SPEF) \
 	    $(CHECKS_OPENROAD) scripts/hold_extraction.tcl > $(HOLD_BUILD)/hold_extraction.log 2>&1; status=$$?; \
 	    cat $(HOLD_BUILD)/hold_extraction.log; exit $$status
+
+# A heavier output load in the flow's session alone must fail the port comparison.
+hold-extraction-case: CHECK_DB = build/$(KIT)/final/frec.odb
+hold-extraction-case:
+	mkdir -p $(HOLD_BUILD)_case
+	$(CHECKS_ENV) HOLD_LOGS=$(HOLD_BUILD)_case PORT_ONLY=1 PORT_CASE=tests/cases/port_heavier_load.tcl \
+	    PORT_SPEF_slow=$(PORT_SPEF_SLOW) PORT_SPEF_fast=$(HOLD_SIGNOFF_SPEF) \
+	    $(CHECKS_OPENROAD) scripts/hold_extraction.tcl > $(HOLD_BUILD)_case/hold_extraction.log 2>&1; \
+	    test $$? -eq 1 && grep -q "^FAIL ports: the flow's worst port slack differs" $(HOLD_BUILD)_case/hold_extraction.log && \
+	    echo "heavier-load case: the port comparison failed as expected"

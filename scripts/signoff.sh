@@ -51,6 +51,7 @@ level() {
   run xcheck-$kit sh scripts/xcheck.sh $kit $final/frec.v
   run row-check-$kit make row-check KIT=$kit
   run hold-extraction-$kit make hold-extraction KIT=$kit
+  run hold-extraction-case-$kit make hold-extraction-case KIT=$kit
   run handoff-$kit make handoff KIT=$kit THREADS=$threads RUN=${RUN:-signoff}
   run handoff-check-$kit make handoff-check KIT=$kit
   run handoff-check-case-$kit make handoff-check-case KIT=$kit
