@@ -84,7 +84,7 @@ Findings after layout
 =====================
 
 A reading of the signed-off layout and its constraints against the specification gave the
-findings L1 to L3.
+findings L1 to L3, and the runs after it the finding L4.
 
 .. table:: Findings after layout
 
@@ -94,10 +94,8 @@ findings L1 to L3.
    L1    medium    ``shift`` held ``scan_en`` at 1 by   ``scan_en`` switches in ``shift``,  sign-off timing in ``shift`` at every
                    case analysis, so the scan-enable    with the 30% budget on ``clk`` and  corner; the flow repairs hold in both
                    tree and the change from shift to    on ``cfg_clk``, so shift and        modes at the tree, at global route
-                   capture were never timed.            capture are both timed at 20 ns.    and in the ECO; run 20 met it on IHP
-                                                                                            and missed it on ASAP7 by 40 ps behind
-                                                                                            the clock gates, which the flow's
-                                                                                            timer does not clock in ``shift``
+                   capture were never timed.            capture are both timed at 20 ns.    and in the ECO; met on both kits
+                                                                                            in run 23 (ASAP7 after L4)
    L2    medium    The interface did not say what a     The interface gives the outcome at  ``withdraw``: reads and writes
                    request withdrawn before             each phase, and ``reg_req`` must    withdrawn at every cycle of the
                    ``reg_ack`` does. A request raised   stay low at three ``cfg_clk``       access and during a core reset, each
@@ -110,6 +108,14 @@ findings L1 to L3.
                    differs from the spread at the       arrival at the register clock pins  it
                    register pins.                       from the extraction, per corner,
                                                         without derates).
+   L4    high      With ``test_mode`` held at 1 in      The tree, route and ECO stages      sign-off timing in ``shift`` at every
+                   ``shift``, the flow's timer passed   time ``shift`` with ``test_mode``   corner: run 23 met hold at +3.7 ps;
+                   no clock through the ASAP7 clock     free (commit bcba68b), and the      the hand-off read-back of ``shift``
+                   gates (the gate's clock arc has a    hand-off ``shift`` constraints      against sign-off
+                   ``when`` condition), so registers    leave it free on ASAP7.
+                   behind them were untimed in the
+                   flow until sign-off read -40.0 ps
+                   of hold in run 20.
    ====  ========  ===================================  ==================================  =====================================
 
 Mutants that survive the testbench and change nothing at the ports, with the reason:
