@@ -11,8 +11,6 @@ endif
 HANDOFF_DB := $(HANDOFF_FINAL)/frec.odb
 HANDOFF_KEYS := $(HANDOFF_OUT)/keys
 HANDOFF_SLOW := $(word 1,$(VIEW_CORNERS))
-HANDOFF_TYPICAL := $(word 2,$(VIEW_CORNERS))
-HANDOFF_FAST := $(word 3,$(VIEW_CORNERS))
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_OUT)/frec_$(corner).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_OUT)/frec_$(corner).lib $(HANDOFF_OUT)/frec_$(corner)_early.lib)
 HANDOFF_FILES := $(HANDOFF_OUT)/frec.gds $(HANDOFF_OUT)/frec.lef $(HANDOFF_LIBERTY) \
@@ -29,15 +27,18 @@ HANDOFF_CHECK = openroad -no_init -no_splash -exit -threads 4 scripts/handoff_ch
 handoff-views: $(HANDOFF_OUT)/manifest.txt
 
 $(HANDOFF_KEYS)/database: $(HANDOFF_DB) FORCE
-	$(call write_key,$(HANDOFF_DB) flow/$(KIT)/kit.tcl flow/$(KIT)/backend.tcl flow/handoff.tcl)
+	$(call write_key,$(HANDOFF_DB) flow/$(KIT)/kit.tcl flow/handoff.tcl)
 $(HANDOFF_KEYS)/sdc_%: $(HANDOFF_KEYS)/database FORCE
 	$(call write_key,$< constraints/$(KIT)/$*.sdc /opt/signoff/sdc.tcl flow/$(KIT)/kit.tcl flow/handoff.tcl)
 
-# layout, abstract and models as made for the row check
+# layout, abstract, parasitics and models as made for the row check
 $(HANDOFF_OUT)/frec.gds: $(HANDOFF_FINAL)/frec.gds
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_OUT)/frec.lef: $(VIEWS_OUT)/frec.lef
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_OUT)/frec_%.spef: $(VIEWS_OUT)/frec_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_OUT)/frec_%.lib: $(VIEWS_OUT)/frec_%.lib
@@ -49,13 +50,6 @@ $(HANDOFF_OUT)/frec.v: $(HANDOFF_KEYS)/database
 	mkdir -p $(HANDOFF_OUT)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=netlist $(OPENROAD) flow/handoff.tcl > $(HANDOFF_OUT)/logs/netlist.log 2>&1 || (tail $(HANDOFF_OUT)/logs/netlist.log; exit 1)
 $(HANDOFF_OUT)/frec_physical.v: $(HANDOFF_OUT)/frec.v
-	test -f $@
-
-# parasitics at each sign-off corner
-$(HANDOFF_OUT)/frec_$(HANDOFF_SLOW).spef: $(HANDOFF_KEYS)/database
-	mkdir -p $(HANDOFF_OUT)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=spef $(OPENROAD) flow/handoff.tcl > $(HANDOFF_OUT)/logs/spef.log 2>&1 || (tail $(HANDOFF_OUT)/logs/spef.log; exit 1)
-$(HANDOFF_OUT)/frec_$(HANDOFF_TYPICAL).spef $(HANDOFF_OUT)/frec_$(HANDOFF_FAST).spef: $(HANDOFF_OUT)/frec_$(HANDOFF_SLOW).spef
 	test -f $@
 
 # constraints of each mode with the resolved reference pins

@@ -1,6 +1,5 @@
 set kit $::env(FLOW_KIT)
 source [file join [file dirname [info script]] $kit kit.tcl]
-source [file join [file dirname [info script]] $kit backend.tcl]
 
 set database $::env(HANDOFF_DB)
 set out $::env(HANDOFF_OUT)
@@ -28,32 +27,6 @@ if {$view eq "netlist"} {
     puts "physical-only masters: [lsort [dict keys $physical_only]]"
     write_verilog -remove_cells [dict keys $physical_only] $out/frec.v
     write_verilog -include_pwr_gnd $out/frec_physical.v
-    exit 0
-}
-
-# parasitics at each sign-off corner
-# The IHP rules are nominal, and sign-off takes their capacitance 12% up at slow and 12% down at
-# fast. adjust_rc scales the extraction as it came from the rules, not the last adjustment, so
-# each corner gives its whole factor. The database is extracted once, because extraction drops
-# the router's patches from the database in memory.
-if {$view eq "spef"} {
-    if {$message_script ne ""} {
-        source $message_script
-    }
-    foreach library $libraries(slow) {
-        read_liberty $library
-    }
-    read_db $database
-    source $rc_script
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    foreach {corner factor} [dict get {
-        asap7 {SS 1.0 TT 1.0 FF 1.0}
-        sg13g2 {slow 1.12 typical 1.0 fast 0.88}
-    } $kit] {
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        write_spef $out/frec_$corner.spef
-    }
     exit 0
 }
 

@@ -2,17 +2,44 @@ set kit $::env(FLOW_KIT)
 source [file join [file dirname [info script]] $kit kit.tcl]
 
 set database $::env(VIEWS_DB)
-set spef $::env(VIEWS_SPEF)
 set sdc $::env(VIEWS_SDC)
 set views $::env(VIEWS_OUT)
 set view $::env(VIEWS_VIEW)
 file mkdir $views
 
-foreach input [list $database $spef $sdc] {
+foreach input [list $database $sdc] {
     if {![file exists $input]} {
         puts stderr "views: no $input"
         exit 1
     }
+}
+
+# parasitics at each corner
+# The IHP rules are nominal, and sign-off takes their capacitance 12% up at slow and 12% down at
+# fast. adjust_rc scales the extraction as it came from the rules, not the last adjustment, so
+# each corner gives its whole factor. The database is extracted once, because extraction drops
+# the router's patches from the database in memory. The models, the row check and the hand-off
+# all read these files.
+if {$view eq "spef"} {
+    source [file join [file dirname [info script]] $kit backend.tcl]
+    if {$message_script ne ""} {
+        source $message_script
+    }
+    foreach library $libraries(slow) {
+        read_liberty $library
+    }
+    read_db $database
+    source $rc_script
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    foreach {corner factor} [dict get {
+        asap7 {SS 1.0 TT 1.0 FF 1.0}
+        sg13g2 {slow 1.12 typical 1.0 fast 0.88}
+    } $kit] {
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $views/frec_$corner.spef
+    }
+    exit 0
 }
 
 # abstract
@@ -63,6 +90,11 @@ foreach {name kind tag} $corner_names {
 }
 if {!$found} {
     puts stderr "views: $view is no corner of $kit"
+    exit 1
+}
+set spef $views/frec_$view.spef
+if {![file exists $spef]} {
+    puts stderr "views: no $spef"
     exit 1
 }
 set slow_tag [lindex $corner_names 2]

@@ -2,7 +2,7 @@ set kit $::env(ROW_KIT)
 source flow/$kit/kit.tcl
 set views $::env(ROW_VIEWS)
 set netlist $::env(ROW_NETLIST)
-set spef $::env(ROW_SPEF)
+set sdc $::env(ROW_SDC)
 set row tests/frec_row3.v
 set logs $::env(ROW_LOGS)
 set case [expr {[info exists ::env(ROW_CASE)] ? $::env(ROW_CASE) : ""}]
@@ -41,6 +41,7 @@ if {[info exists ::env(ROW_CORNER)]} {
 
     set view $views/frec_$corner.lib
     set early_view $views/frec_${corner}_early.lib
+    set spef $views/frec_$corner.spef
     if {$case ne ""} {
         source $case
     }
@@ -50,6 +51,12 @@ if {[info exists ::env(ROW_CORNER)]} {
         read_liberty -min $early_view
         read_verilog $row
         link_design frec_row3
+
+        # exchange input pins of the late view, in farads
+        foreach pin [get_pins {u_mid/west_in_* u_mid/east_in_*}] {
+            set capacitance [get_property [$pin liberty_port] capacitance]
+            puts "input [$pin port_name] [sta::capacitance_ui_sta $capacitance]"
+        }
     } elseif {$method eq "block"} {
         foreach library $corner_libraries {
             read_liberty $library
@@ -188,7 +195,16 @@ if {[info exists ::env(ROW_CORNER)]} {
             report_checks -from $inside -to $inside -path_delay min -format full_clock_expanded
         }
     }
+    # exchange output load of the constraints, in farads
     if {$method eq "block"} {
+        set channel [open $sdc]
+        set text [read $channel]
+        close $channel
+        foreach {line load patterns} [regexp -all -inline -line {^set_load (\S+) \[get_ports \{?([^\]\}]*)\}?\]} $text] {
+            if {[lsearch -regexp $patterns {^(west|east)_out_}] >= 0} {
+                puts "exchange load [sta::capacitance_ui_sta $load]"
+            }
+        }
         exit 0
     }
 
@@ -240,6 +256,7 @@ foreach {corner kind tag} $corner_names {
         set channel [open $log]
         set text [read $channel]
         close $channel
+        set texts($method) $text
         set slacks($method) [dict create]
         foreach {line exchange check slack count} [regexp -all -inline -line \
             {^exchange (\S+) (setup|hold) (\S+) (\d+)$} $text] {
@@ -268,6 +285,36 @@ foreach {corner kind tag} $corner_names {
             result [expr {$model > 0 && $flat > 0 && $difference <= $limit}] \
                 [format "%s: slack %.3f %s from the views, %.3f flat, difference %.3f against %.3f" \
                     $label $model $unit $flat $difference $limit]
+        }
+    }
+
+    # exchange input load at the slow corner
+    # The neighbour's exchange output drives this pin directly, while the block is timed with the
+    # set_load of its constraints on that output. A pin above that load slows the neighbour in the
+    # row beyond what its own sign-off saw.
+    if {$corner eq [lindex $corner_names 0]} {
+        set loads [regexp -all -inline -line {^exchange load (\S+)$} $texts(block)]
+        set inputs [regexp -all -inline -line {^input (\S+) (\S+)$} $texts(liberty)]
+        if {![llength $loads] || ![llength $inputs]} {
+            result 0 "$corner exchange inputs: no exchange output load from $sdc or no input pin in the view, see $logs"
+        } else {
+            set load [expr {[lindex $loads end] * 1e15}]
+            set largest ""
+            foreach {line pin capacitance} $inputs {
+                set capacitance [expr {$capacitance * 1e15}]
+                if {$capacitance > $load} {
+                    result 0 [format "%s exchange input %s: %.3f fF in the view, above the exchange output load of %.3f fF" \
+                        $corner $pin $capacitance $load]
+                }
+                if {$largest eq "" || $capacitance > $largest} {
+                    set largest $capacitance
+                    set largest_pin $pin
+                }
+            }
+            if {$largest <= $load} {
+                result 1 [format "%s exchange inputs: largest %.3f fF at %s of %d pins, exchange output load %.3f fF" \
+                    $corner $largest $largest_pin [expr {[llength $inputs] / 3}] $load]
+            }
         }
     }
 

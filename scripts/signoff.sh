@@ -50,6 +50,7 @@ level() {
   run targets-$kit make targets KIT=$kit CHECK_DB=$final/frec.odb CHECK_SPEF=build/signoff/frec_$kit/parasitics
   run xcheck-$kit sh scripts/xcheck.sh $kit $final/frec.v
   run row-check-$kit make row-check KIT=$kit
+  run row-check-input-case-$kit make row-check-input-case KIT=$kit
   run hold-extraction-$kit make hold-extraction KIT=$kit
   run hold-extraction-case-$kit make hold-extraction-case KIT=$kit
   run handoff-$kit make handoff KIT=$kit THREADS=$threads RUN=${RUN:-signoff}
