@@ -443,10 +443,11 @@ The hand-off leaves these items to the chip or unchecked:
   rules. The LEF of neither kit has antenna figures, and a chip antenna check sees no gate or
   diode area behind the block's pins.
 * Parasitics. The Liberty models and SPEF come from the flow's extraction (OpenRCX with the kit's
-  rules), not from sign-off's. The IHP rules are nominal only, and sign-off takes their
-  capacitance 12% up at slow and 12% down at fast. The IHP SPEF are scaled in the same way, but
-  the Liberty models of every corner are built on the nominal extraction. The row check compares
-  the models with flat timing on the nominal extraction alone.
+  rules), not from sign-off's. The IHP rules are nominal only. As sign-off does, the flow takes
+  their capacitance 12% up at slow and 12% down at fast, and the typical corner on the nominal
+  extraction. ASAP7 has one set of rules for all corners. Each corner's SPEF is written once from
+  one extraction, and that corner's late and early models and the row check's flat timing of
+  that corner are built on it, so the hand-off SPEF are the files behind the models.
 * Loads. On IHP 12 of the 38 exchange inputs present more than the 10 fF that the constraints
   put on an exchange output. In the slow model of run 23 the largest is ``west_in_amp[15]`` with
   40.3 fF, most of it coupling on the wire from the pin to its input buffer. Flat timing of the

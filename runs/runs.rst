@@ -27,7 +27,10 @@ synthesis taken from run 18. Run 20 is ``make signoff`` on a clean checkout of c
 with the outline fixed and each repair in the stage of its cause; both rows give the full
 sign-off run, and the ASAP7 hold is the ``shift`` miss at SS. Run 23 is ``make signoff`` on a
 clean checkout of commit da7d048, with ``shift`` repaired with ``test_mode`` free; run 22, on
-commit 06e2530, was stopped at global route.
+commit 06e2530, was stopped at global route. Run 24 is ``make signoff`` on a clean checkout of
+commit 8cddf58 on a new machine, whose ASAP7 level was stopped in detailed routing; run 25
+(commit 7fc86fa) stopped at the tree on both kits and run 26 was stopped by hand at the tree;
+run 27 is ``make signoff`` on a clean checkout of commit 746b839.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -66,6 +69,11 @@ The overflow of run 1 was not kept.
    20   ASAP7  prefix adders        final   +94.1 ps  0          -40.0 ps  0         0; ECO 0            5,356 um2    37,510
    23   IHP    prefix adders        final   +169 ps   0          +25 ps    0         0                   674,699 um2  43,577
    23   ASAP7  prefix adders        final   +94.8 ps  0          +3.7 ps   0         0; ECO 0            5,357 um2    37,524
+   24   IHP    prefix adders        final   +217 ps   0          +34 ps    0         0                   674,780 um2  43,614
+   25   IHP    prefix adders        cts     --        --         --        --        --                  --           --
+   25   ASAP7  prefix adders        cts     --        --         --        --        --                  --           --
+   27   IHP    prefix adders        final   +524 ps   0          +33 ps    0         0                   674,770 um2  43,620
+   27   ASAP7  prefix adders        final   +101.9 ps 0          +1.7 ps   0         0; ECO 0            5,346 um2    37,416
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -82,4 +90,5 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``ci_flow.rst`` (the CI flow), ``signoff_9_first.rst`` (runs 9), ``route_10_padded.rst`` (runs 10) and
 ``signoff_11_12.rst`` (runs 11 and 12), ``signoff_13_14.rst`` (runs 13 and 14), ``signoff_15.rst`` (run 15), ``signoff_16_17.rst``
 (runs 16 and 17), ``signoff_18_clean.rst`` (run 18), ``signoff_19_hold.rst`` (run 19) and
-``signoff_20_release.rst`` (run 20) and ``signoff_23_release.rst`` (runs 22 and 23).
+``signoff_20_release.rst`` (run 20), ``signoff_23_release.rst`` (runs 22 and 23) and
+``signoff_27_rebuild.rst`` (runs 24 to 28).

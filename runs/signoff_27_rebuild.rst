@@ -50,6 +50,18 @@ records go. A dependence on the processor cannot be excluded from them. The synt
 cuts the checkout path from the netlist (commit 7fc86fa), and every stage prints a fingerprint
 line that ``make signoff`` collects.
 
+A second cause showed when run 28 (commit 954ae68, below) parted from run 27 at global
+placement, with the same synthesized netlist and the same fingerprints up to the scan stage.
+OpenROAD's floorplan stage writes a different database on every run: six runs on one netlist
+gave six checksums, while the DEF written from two of them was identical, so placement and
+connectivity agree and only the internal order of objects differs. With address-space
+randomization off (``setarch -R``) three runs in one folder gave one checksum, and a run in a
+clone in another folder gave another. The tool orders some objects by their addresses, and that
+order reaches global placement: from the two scan databases the first placement iteration reads
+5,184,967 and 5,184,851 um, and each database repeats its own figure. A build therefore takes its
+own course on any machine, and the flow has to close from whichever course it gets. Runs 27 and
+28 are two such courses of one flow.
+
 The other machine's IHP ECO stopped on ``u_weights/_0598__tie_547``, a tie net with its 8 flops
 and an antenna diode that the router added. The ECO's tie check counted the diode as a ninth
 load. It now leaves antenna cells out, as its port-buffer check does, and
