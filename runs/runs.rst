@@ -73,7 +73,7 @@ The overflow of run 1 was not kept.
    25   IHP    prefix adders        cts     --        --         --        --        --                  --           --
    25   ASAP7  prefix adders        cts     --        --         --        --        --                  --           --
    27   IHP    prefix adders        final   +524 ps   0          +33 ps    0         0                   674,770 um2  43,620
-   27   ASAP7  prefix adders        final   +101.9 ps 0          +1.7 ps   0         0; ECO 0            5,346 um2    37,416
+   27   ASAP7  prefix adders        final   +102 ps   0          +1.7 ps   0         0; ECO 0            5,346 um2    37,416
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
