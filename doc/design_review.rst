@@ -84,7 +84,7 @@ Findings after layout
 =====================
 
 A reading of the signed-off layout and its constraints against the specification gave the
-findings L1 to L3, and the runs after it the finding L4.
+findings L1 to L3, and the runs after it the findings L4 to L9.
 
 .. table:: Findings after layout
 
@@ -116,6 +116,31 @@ findings L1 to L3, and the runs after it the finding L4.
                    behind them were untimed in the
                    flow until sign-off read -40.0 ps
                    of hold in run 20.
+   L5    high      A rebuild of release 1.0 on another  The netlist drops the checkout's    two clean rebuilds of one flow on
+                   machine took another course from     path, the ECO's tie check leaves    different courses, runs 27 and 28;
+                   global placement, and its IHP ECO    antenna diodes out, and each stage  ``tie-check-case`` in CI
+                   stopped on a tie net whose antenna   prints a fingerprint line.
+                   diode it counted as a ninth load.
+   L6    medium    Global placement pulled exchange     Exchange buffers are placed beside  row check, exchange input load in the
+                   input buffers up to 126 um from      their pins before global            slow model (run 27: 9.2 fF at most on
+                   their pins, so IHP exchange inputs   placement. The row check fails an   IHP), and its heavy-input case
+                   presented up to 40.3 fF against the  input above the load.
+                   10 fF that the neighbour's sign-off
+                   drives.
+   L7    medium    The IHP models of every corner came  Each corner's SPEF is extracted     row check and hand-off read-back on
+                   from the nominal extraction, kinder  once, and its models, the row       the corner SPEF (run 28)
+                   at slow than sign-off's 12% more     check's flat row and the hand-off
+                   capacitance.                         use it.
+   L8    medium    The ASAP7 ECO's routing stopped      Not found. With L6 and L9 the       run 27: ASAP7 ECO with nothing to
+                   three times on pins without an       routed database met hold and the    repair, 1 h 49 min for the level
+                   access point (``DRT-1231``), about   ECO had nothing to route.
+                   1 h 45 min of the level.
+   L9    medium    The flow read its constraints        Sessions read their parasitics      ``hold-extraction``: worst port slack
+                   before its parasitics, so the port   before the constraints. One         of the flow against one corner a
+                   budgets counted from a register      register serves both corners of a   session within 2 ps (run 27: 0.8 ps),
+                   chosen on zero-wire latencies and    flow session, and the hold margins  and its heavier-load case
+                   read port slack up to 44 ps away     cover the difference.
+                   from sign-off.
    ====  ========  ===================================  ==================================  =====================================
 
 Mutants that survive the testbench and change nothing at the ports, with the reason:
