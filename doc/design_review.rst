@@ -122,19 +122,21 @@ findings L1 to L3, and the runs after it the findings L4 to L9.
                    stopped on a tie net whose antenna   prints a fingerprint line.
                    diode it counted as a ninth load.
    L6    medium    Global placement pulled exchange     Exchange buffers are placed beside  row check, exchange input load in the
-                   input buffers up to 126 um from      their pins before global            slow model (run 27: 9.2 fF at most on
-                   their pins, so IHP exchange inputs   placement. The row check fails an   IHP), and its heavy-input case
-                   presented up to 40.3 fF against the  input above the load.
+                   input buffers up to 126 um from      their pins before global            slow model, and its heavy-input case;
+                   their pins, so IHP exchange inputs   placement. The row check fails an   run 27 9.2 fF at most on IHP, run 28
+                   presented up to 40.3 fF against the  input above the load.               10.7 fF on two pins, open
                    10 fF that the neighbour's sign-off
                    drives.
    L7    medium    The IHP models of every corner came  Each corner's SPEF is extracted     row check and hand-off read-back on
                    from the nominal extraction, kinder  once, and its models, the row       the corner SPEF (run 28)
                    at slow than sign-off's 12% more     check's flat row and the hand-off
                    capacitance.                         use it.
-   L8    medium    The ASAP7 ECO's routing stopped      Not found. With L6 and L9 the       run 27: ASAP7 ECO with nothing to
-                   three times on pins without an       routed database met hold and the    repair, 1 h 49 min for the level
-                   access point (``DRT-1231``), about   ECO had nothing to route.
-                   1 h 45 min of the level.
+   L8    medium    The ASAP7 ECO's routing stopped      A study found short M2 pins cut     runs 27 and 28: ASAP7 ECO with
+                   three times on pins without an       near one end by a gcell line, with  nothing to repair, 1 h 49 min for the
+                   access point (``DRT-1231``), about   every access point on the other     level in run 27; open
+                   1 h 45 min of the level.             side. Its check and cell shift are
+                                                        not in the release. With L6 and L9
+                                                        the ECO had nothing to route.
    L9    medium    The flow read its constraints        Sessions read their parasitics      ``hold-extraction``: worst port slack
                    before its parasitics, so the port   before the constraints. One         of the flow against one corner a
                    budgets counted from a register      register serves both corners of a   session within 2 ps (run 27: 0.8 ps),

@@ -30,7 +30,8 @@ clean checkout of commit da7d048, with ``shift`` repaired with ``test_mode`` fre
 commit 06e2530, was stopped at global route. Run 24 is ``make signoff`` on a clean checkout of
 commit 8cddf58 on a new machine, whose ASAP7 level was stopped in detailed routing; run 25
 (commit 7fc86fa) stopped at the tree on both kits and run 26 was stopped by hand at the tree;
-run 27 is ``make signoff`` on a clean checkout of commit 746b839.
+run 27 is ``make signoff`` on a clean checkout of commit 746b839, and run 28, the release run of
+1.1, on one of commit 954ae68.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -74,6 +75,8 @@ The overflow of run 1 was not kept.
    25   ASAP7  prefix adders        cts     --        --         --        --        --                  --           --
    27   IHP    prefix adders        final   +524 ps   0          +33 ps    0         0                   674,770 um2  43,620
    27   ASAP7  prefix adders        final   +102 ps   0          +1.7 ps   0         0; ECO 0            5,346 um2    37,416
+   28   IHP    prefix adders        final   +418 ps   0          +37 ps    0         0                   674,841 um2  43,617
+   28   ASAP7  prefix adders        final   +102 ps   0          +1.2 ps   0         0; ECO 0            5,346 um2    37,416
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,

@@ -1,5 +1,5 @@
-Rebuild and release candidate: runs 24 to 27
-============================================
+Rebuild and release 1.1: runs 24 to 28
+======================================
 
 Run 24 is ``make signoff`` on a clean checkout of commit 8cddf58 (release 1.0's flow) on this
 machine, at ``/var/cache/frec/run24/frec``. Its IHP level signed off inside the run
@@ -154,6 +154,53 @@ Slacks in a fingerprint are the stage's own reading (estimates up to the route s
 extraction after it), and the latency figures are the spread of the register latencies without
 derates, not the targets' skew.
 
+Release run: run 28
+-------------------
+
+Run 28 is ``make signoff`` on a clean checkout of commit 954ae68, with an empty build folder, the
+locked limits beside the clone and ``runs/signoff.csv`` holding run 27's figures. It took its
+own course from global placement on (see above), and both sign-off runs inside it passed,
+``record`` included, within its tolerances::
+
+   SIGNOFF PASS frec_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS frec_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+One own check failed. On IHP the row check found two exchange inputs above the 10 fF
+exchange-output load in the slow model, now built on the slow corner's SPEF::
+
+   FAIL slow exchange input east_in_amp[11]: 10.700 fF in the view, above the exchange output load of 10.000 fF
+   FAIL slow exchange input east_in_amp[8]: 10.100 fF in the view, above the exchange output load of 10.000 fF
+
+Their buffers sit beside the pins, but several east inputs share a row, and the wire to the
+second and third buffer in a row and its coupling make the rest. In run 27's course the largest
+was 9.2 fF. Every other line of the row check passed, models against flat within 0.021 ns.
+
+.. table:: Run 28 against run 27
+
+   ==========================================  ==================  ==================  ==================  ==================
+   Figure                                      ASAP7 run 27        ASAP7 run 28        IHP run 27          IHP run 28
+   ==========================================  ==================  ==================  ==================  ==================
+   setup, hold at the routed extraction        +101.9, +1.6 ps     +101.5, +0.2 ps     +0.524, +0.034 ns   +0.418, +0.037 ns
+   ECO cells added                             none                none                none                none
+   sign-off setup, hold                        +101.9, +1.7 ps     +101.5, +1.2 ps     +0.524, +0.033 ns   +0.418, +0.037 ns
+   power at TT on the workload                 18.16 mW            18.16 mW            77.56 mW            77.78 mW
+   static IR drop                              0.447%              0.447%               0.138%              0.133%
+   insertion, own measure (slow, typ, fast)    288, 223, 191 ps    288, 224, 192 ps              2.21, 1.42, 0.97    2.18, 1.40, 0.96
+   skew, own measure; sign-off                 74.6, 65.7, 63.4;   73.8, 66.3, 64.0;               0.42, 0.27, 0.19;   0.41, 0.27, 0.18;
+                                               29.8 ps                                 0.197 ns            0.182 ns
+   row check, models against flat              1.7 ps              1.7 ps              0.017 ns            0.021 ns
+   largest exchange input, slow model          0.76 fF             0.80 fF             9.2 fF              10.7 fF (miss)
+   worst port slack, flow against one corner   not run             1.0 ps             0.8 ps              0.3 ps
+   hand-off read-back, largest difference      1.1 ps              1.1 ps               0.8 ps              0.3 ps
+   ==========================================  ==================  ==================  ==================  ==================
+
+Run 27's models came from the nominal SPEF and run 28's from each corner's. The IHP level took
+1 h 45 min and the ASAP7 level 1 h 36 min to its GDS, side by side with other sessions on the machine.
+``signoff run --release`` on both final databases, in a second checkout of 954ae68, gave
+``SIGNOFF PASS`` on both levels with nothing open. On ASAP7 the flow's two-corner session read
+the fast exchange-output hold 1.0 ps below a one-corner session (+0.2 against +1.2 ps), the
+largest port difference of the run and within the 2 ps that the check allows.
+
 Stopped runs
 ------------
 
@@ -169,4 +216,14 @@ Not run or not judged
 
 * The cause of the other machine's course is inferred from the path in its netlist checksum. No
   build of that machine's checkout path was repeated here.
-* The ASAP7 ECO's pin access was not exercised: run 27's ECO had nothing to repair.
+* The ASAP7 ECO's pin access was not exercised by runs 27 and 28, whose ECO had nothing to
+  repair. A separate study forced the first ECO round's repair on a copy of run 27's trimmed
+  database (80 hold buffers). The four pins that lost their access in runs 20 and 23 and on the
+  other machine (``SI`` of the ``z1[15]`` flops, ``D`` of ``r7_amp[14]`` and ``r2_x[7]``) are
+  M2 bars of 123 to 152 nm, and in run 24's placement a gcell line at 0.570 um steps cuts each 2
+  to 22 nm from one end while every access point lies on the other side. The router's window
+  on the short side then holds the pin with no access point. This rests on the geometry and on
+  reading the router's code; no run with a live ``DRT-1231`` was replayed. A check for such
+  pins with a shift of the cells beside them routed the forced round at its first attempt (0
+  violations after about 75 min), but that database went through no extraction or sign-off,
+  and the change is not in the release.

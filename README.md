@@ -10,18 +10,21 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 23, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 23 the same way.
+Routed IHP layout of run 28, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+pins). `runs/asap7_layout.png` shows ASAP7 run 28 the same way.
 
-## Release 1.1 candidate
+## Release 1.1
 
-The flow at 954ae68 is the candidate for release 1.1. Run 27, `make signoff` on a clean
-checkout of 746b839 with an empty build folder (`runs/signoff_27_rebuild.rst`), met every limit
-and passed every own check on both levels. ASAP7 printed `SIGNOFF PASS frec_asap7` inside the
-run. IHP failed only `record`, whose recorded setup slack was run 23's. `signoff run --record` on
-both final databases passed and wrote `runs/signoff.csv`. Run 28, `make signoff` on a clean
-checkout of 954ae68 with these figures recorded, is the release run and had not ended when this
-was written.
+Release 1.1 is commit 954ae68. Run 28 is `make signoff` on a clean checkout of 954ae68 with an
+empty build folder and the locked limits beside the clone, with no file edited after cloning
+(`runs/signoff_27_rebuild.rst`). It printed `SIGNOFF PASS frec_asap7` and
+`SIGNOFF PASS frec_sg13g2` inside the run, `record` included, against the figures that run 27
+recorded. `signoff run --release` on both final databases, in a second checkout of 954ae68,
+then gave `SIGNOFF PASS` on both levels with nothing open. The script's closing count was 27
+passed and 1 failed: every own check passed on ASAP7, and on IHP every one but the row check,
+which found two exchange inputs above the 10 fF of an exchange output in the slow model (listed
+under Open). Run 27, on commit 746b839 with the same stages, had taken another course and met
+every limit and own check. Later commits change documents and `runs/` only.
 
 What changed from 1.0, and why:
 - The synthesized netlist no longer carries the checkout's path. Yosys named the result wires
@@ -41,9 +44,9 @@ What changed from 1.0, and why:
 - Each corner's Liberty models and the row check's flat row are built on that corner's SPEF,
   the same files that the hand-off ships, and the row check fails an exchange input above the
   exchange-output load of the constraints (IHP 10 fF, ASAP7 4 fF).
-- With these, the ASAP7 routed database met hold and setup at the flow's extraction, the ECO had
-  nothing to repair and no `DRT-1231` restart happened. The ASAP7 level took 1 h 49 min against
-  3 h 19 min in run 23.
+- With these, the ASAP7 routed database met hold and setup at the flow's extraction in runs 27
+  and 28, the ECO had nothing to repair and no `DRT-1231` restart happened. The ASAP7 level took
+  1 h 49 min in run 27 against 3 h 19 min in run 23.
 
 ## Release 1.0
 
@@ -63,26 +66,26 @@ the run.
 
 ## Targets
 
-Figures come from run 27 (`runs/signoff_27_rebuild.rst`), made by `make signoff` from a clean
-checkout of commit 746b839, whose stages equal the candidate's; the table of runs is
-`runs/runs.rst`. Bench figures come from the `workload` run of the testbench.
+Figures come from run 28 (`runs/signoff_27_rebuild.rst`), made by `make signoff` from commit
+954ae68; the table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of the
+testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +101.9 ps; hold +1.7 ps, func and shift | setup +0.524 ns, hold +0.033 ns, func and shift |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +101.5 ps; hold +1.2 ps func, +1.3 ps shift | setup +0.418 ns; hold +0.037 ns func, +0.042 ns shift |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,416 placed | 43,620 placed |
+| Cells | about 45,000 / 30,000 | 37,416 placed | 43,617 placed |
 | Outline, height 1.6 times width, fixed | 60% / 58% utilization; at most 8,868 / 1,030,217 um2 | 73.872 x 117.72 um (8,696 um2), 60.1% at the floorplan | 798.72 x 1,277.64 um (1,020,476 um2), 58.0% at the floorplan |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 288, 223 and 191 ps at SS, TT, FF | 2.21, 1.42 and 0.97 ns at slow, typical, fast |
-| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | 74.6, 65.7 and 63.4 ps; sign-off 29.8 ps | 0.42, 0.27 and 0.19 ns; sign-off 0.197 ns |
-| SLVT share | at most 32% of cells | 0.3% | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.447% | 0.138% |
-| Power at TT on the workload | none | 18.16 mW | 77.56 mW |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 1.7 ps of 47.2 ps | passes at every corner, within 0.017 ns of 0.286 ns |
-| Exchange input load, slow corner | at most the exchange-output load, 4 fF / 10 fF | 0.76 fF at most | 9.2 fF at most |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 288, 224 and 192 ps at SS, TT, FF | 2.18, 1.40 and 0.96 ns at slow, typical, fast |
+| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | 73.8, 66.3 and 64.0 ps; sign-off 32.0 ps | 0.41, 0.27 and 0.18 ns; sign-off 0.182 ns |
+| SLVT share | at most 32% of cells | 0.4% | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.447% | 0.133% |
+| Power at TT on the workload | none | 18.16 mW | 77.78 mW |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 1.7 ps of 47.2 ps | passes at every corner, within 0.021 ns of 0.286 ns |
+| Exchange input load, slow model | at most the exchange-output load, 4 fF / 10 fF | 0.80 fF at most | missed: 10.7 and 10.1 fF on two pins, the rest below 10 fF |
 | DRC, LVS, routing | clean | clean (DRC on part of the die, stock-rule markers not judged) | clean |
-| Hand-off read back against sign-off | within 2 ps | 33 of 33 lines pass, within 1.1 ps | 33 of 33 lines pass, within 0.8 ps |
+| Hand-off read back against sign-off | within 2 ps | 33 of 33 lines pass, within 1.1 ps | 33 of 33 lines pass, within 0.3 ps |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
@@ -90,40 +93,53 @@ size.
 
 ## Closed and open
 
-Closed for release 1.1:
+Closed in release 1.1:
 - A rebuild's course can be compared stage by stage (fingerprints), the netlist no longer
   depends on the checkout's folder, and the ECO's tie check passes antenna diodes
   (`tests/cases/tie_diode.tcl`).
-- Exchange buffers sit beside their pins, and no exchange input presents more than the
-  exchange-output load of its kit in the slow model; the row check fails one that does
-  (`tests/cases/row_heavy_input.tcl`).
+- Exchange buffers sit beside their pins before global placement, and the row check fails an
+  exchange input above the exchange-output load of its kit (`tests/cases/row_heavy_input.tcl`).
+  The models-to-flat difference of the row check fell from 0.117 ns to 0.021 ns on IHP and from
+  5.4 to 1.7 ps on ASAP7.
 - Each corner's models, SPEF and flat row check use that corner's parasitics.
 - The flow reads the port budgets on its parasitics as sign-off does. `make hold-extraction`
   shows its worst port setup and hold within 2 ps of one corner a session at each corner (IHP
-  run 24: 1.95 ps at most, run 27: 0.8 ps). A two-corner session takes one reference register for
+  run 24: 1.95 ps at most, run 27: 0.8 ps, run 28: 0.3 ps on IHP and 1.0 ps on ASAP7). A two-corner session takes one reference register for
   both corners, which OpenSTA cannot split, so the hold margins (5 ps ASAP7, 0.03 ns IHP) cover
   that difference and the check fails if they stop doing so (`tests/cases/port_heavier_load.tcl`).
-- The ASAP7 ECO had nothing to repair in run 27, so it routed nothing and restarted never.
+- The ASAP7 ECO had nothing to repair in runs 27 and 28, so it routed nothing and never
+  restarted.
 - Earlier releases closed the fixed outline, each repair in the stage of its cause, measured
   hold margins, `shift` with `scan_en` switching, the withdrawn register request, the stated skew
   measure and the hand-off with its read-back.
 
 Open:
+- IHP exchange input load: in run 28 two exchange inputs present more than the 10 fF that the
+  constraints put on an exchange output, `east_in_amp[11]` with 10.7 fF and `east_in_amp[8]`
+  with 10.1 fF in the slow model, so the row check failed on them (run 27: 9.2 fF at most).
+  Their buffers sit beside the pins, but several east buffers share a row and the wire to the
+  farther ones and its coupling add the rest.
 - OpenROAD writes a different database on every run of the floorplan stage (six runs, six
   checksums, identical DEF), because it orders some objects by address, and the course of the
-  build parts from there. Runs 27 and 28 of one flow took different courses. With address
+  build parts from there. Runs 27 and 28 of one flow took different courses, and both closed. With address
   randomization off, runs in one folder repeat, but a clone in another folder still parts, so the
   flow does not rely on it. A release run therefore reproduces the recorded figures only within
   the `record` check's tolerances.
-- The cause of the ASAP7 ECO's `DRT-1231` restarts of runs 20 and 23 was not found, and no check
-  lists pins without access before ECO routing. In run 27 the ECO had nothing to route.
-- ASAP7 hold is thin at sign-off (+1.7 ps at FF in run 27), with the flow's 5 ps margin spent
-  between the global-route estimate (+5.0 ps) and the extraction (+1.6 ps).
+- ASAP7 pin access in the ECO is not fixed in the release. A study on a copy of run 27's
+  database, with the ECO's repair forced, found that the four pins that lost their access in
+  runs 20 and 23 and on the other machine are short M2 bars of scan flops cut a few nm from one
+  end by a gcell line with all access points on the other side. A check of such pins and a
+  shift of the cells beside them routed that forced round at its first attempt, but it has not
+  run through sign-off and is not in the release. Runs 27 and 28 had nothing to route in the
+  ECO.
+- ASAP7 hold is thin at sign-off (+1.2 ps at FF in run 28, +1.7 ps in run 27), with the flow's
+  5 ps margin spent between the global-route estimate (+5.0 ps) and the extraction (+0.2 ps in
+  run 28). The ECO repairs to zero only when the extraction reads a violation.
 - The hand-off SDC keeps one resolved `-reference_pin` per clock, so the reading tool must
   support it. The ASAP7 hand-off `shift` constraints leave `test_mode` free, because with it
   held at 1 OpenSTA passes no clock through the kit's clock gate.
 - `make signoff` regenerates the committed power-source points before sign-off, so a new outline
-  leaves the checkout modified and the hand-off manifest says so (both read `clean` in run 27).
+  leaves the checkout modified and the hand-off manifest says so (both read `clean` in run 28).
 - Two control mutants of the register path survive (`abandon`, `done_sync`): with the
   interface's three low edges after a withdrawal they change nothing at the ports, and with one
   edge the design itself acknowledges the next request wrongly, which the interface forbids
@@ -149,7 +165,7 @@ The test command is `make test`. It compares the locked limits, validates both s
 configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
 at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check with
-its cases, the ECO's tie-check case and `signoff run --early`. It took 7 minutes on this machine for commit 8bf2182.
+its cases, the ECO's tie-check case and `signoff run --early`. It took 14 minutes on this machine for commit aae34a6, beside a running `make signoff`.
 
 `make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
 6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
