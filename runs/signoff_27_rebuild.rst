@@ -177,25 +177,26 @@ was 9.2 fF. Every other line of the row check passed, models against flat within
 
 .. table:: Run 28 against run 27
 
-   ==========================================  ==================  ==================  ==================  ==================
-   Figure                                      ASAP7 run 27        ASAP7 run 28        IHP run 27          IHP run 28
-   ==========================================  ==================  ==================  ==================  ==================
-   setup, hold at the routed extraction        +101.9, +1.6 ps     +101.5, +0.2 ps     +0.524, +0.034 ns   +0.418, +0.037 ns
-   ECO cells added                             none                none                none                none
-   sign-off setup, hold                        +101.9, +1.7 ps     +101.5, +1.2 ps     +0.524, +0.033 ns   +0.418, +0.037 ns
-   power at TT on the workload                 18.16 mW            18.16 mW            77.56 mW            77.78 mW
-   static IR drop                              0.447%              0.447%               0.138%              0.133%
-   insertion, own measure (slow, typ, fast)    288, 223, 191 ps    288, 224, 192 ps              2.21, 1.42, 0.97    2.18, 1.40, 0.96
-   skew, own measure; sign-off                 74.6, 65.7, 63.4;   73.8, 66.3, 64.0;               0.42, 0.27, 0.19;   0.41, 0.27, 0.18;
-                                               29.8 ps                                 0.197 ns            0.182 ns
-   row check, models against flat              1.7 ps              1.7 ps              0.017 ns            0.021 ns
-   largest exchange input, slow model          0.76 fF             0.80 fF             9.2 fF              10.7 fF (miss)
-   worst port slack, flow against one corner   not run             1.0 ps             0.8 ps              0.3 ps
-   hand-off read-back, largest difference      1.1 ps              1.1 ps               0.8 ps              0.3 ps
-   ==========================================  ==================  ==================  ==================  ==================
+   ==========================================  ===================  ===================  ===================  ===================
+   Figure                                      ASAP7 run 27         ASAP7 run 28         IHP run 27           IHP run 28
+   ==========================================  ===================  ===================  ===================  ===================
+   setup, hold at the routed extraction        +101.9, +1.6 ps      +101.5, +0.2 ps      +0.524, +0.034 ns    +0.418, +0.037 ns
+   ECO cells added                             none                 none                 none                 none
+   sign-off setup, hold                        +101.9, +1.7 ps      +101.5, +1.2 ps      +0.524, +0.033 ns    +0.418, +0.037 ns
+   power at TT on the workload                 18.16 mW             18.16 mW             77.56 mW             77.78 mW
+   static IR drop                              0.447%               0.447%               0.138%               0.133%
+   insertion, own measure (slow, typ, fast)    288, 223, 191 ps     288, 224, 192 ps     2.21, 1.42, 0.97 ns  2.18, 1.40, 0.96 ns
+   skew, own measure                           74.6, 65.7, 63.4 ps  73.8, 66.3, 64.0 ps  0.42, 0.27, 0.19 ns  0.41, 0.27, 0.18 ns
+   skew, sign-off's derated figure             29.8 ps              32.0 ps              0.197 ns             0.182 ns
+   row check, models against flat              1.7 ps               1.7 ps               0.017 ns             0.021 ns
+   largest exchange input, slow model          0.76 fF              0.80 fF              9.2 fF               10.7 fF (miss)
+   worst port slack, flow against one corner   not run              1.0 ps               0.8 ps               0.3 ps
+   hand-off read-back, largest difference      1.1 ps               1.1 ps               0.8 ps               0.3 ps
+   ==========================================  ===================  ===================  ===================  ===================
 
 Run 27's models came from the nominal SPEF and run 28's from each corner's. The IHP level took
-1 h 45 min and the ASAP7 level 1 h 36 min to its GDS, side by side with other sessions on the machine.
+1 h 45 min and the ASAP7 level 2 h 21 min (1 h 36 min to its GDS), side by side with other
+sessions on the machine.
 ``signoff run --release`` on both final databases, in a second checkout of 954ae68, gave
 ``SIGNOFF PASS`` on both levels with nothing open. On ASAP7 the flow's two-corner session read
 the fast exchange-output hold 1.0 ps below a one-corner session (+0.2 against +1.2 ps), the
