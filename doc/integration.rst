@@ -24,8 +24,8 @@ sign-off, the project's own checks and the hand-off.
 
 Both sign-off runs inside ``make signoff`` passed, ``record`` included, and
 ``signoff run --release`` on the same final databases gave ``SIGNOFF PASS`` on both levels.
-Setup slack is +101.5 ps on ASAP7 and +0.418 ns on IHP, hold +1.2 ps and +0.037 ns, both at the
-fast corner.
+Setup slack at the slow corner is +101.5 ps on ASAP7 and +0.418 ns on IHP, and hold slack at the
+fast corner +1.2 ps and +0.037 ns.
 
 Row requirements
 ================
