@@ -91,10 +91,13 @@ module frec #(
     .rst   (port_rst)
   );
 
-  frec_reset_sync u_port_reset_core (
-    .clk   (clk),
-    .rst_n (cfg_rst_n),
-    .rst   (port_rst_core)
+  // The core side of the handshake takes the port's own synchronized reset, so it is cleared
+  // two core edges after the port's reset is up, and an acknowledge at the port's last edges
+  // before that reset still finds the completion level and the read hold of its access.
+  frec_sync u_port_reset_core (
+    .clk (clk),
+    .d   (port_rst),
+    .q   (port_rst_core)
   );
 
   // register port and core side

@@ -20,6 +20,11 @@ from = ["u_port.req_level"]
 reason = "request level of the register port, taken into the core domain by u_regs.u_req_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.rst"]
+reason = "register-port reset after its own synchronizer, taken into the core domain by u_port_reset_core for the core side of the handshake"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_port.port_write", "u_port.port_addr", "u_port.port_wdata"]
 reason = "held while the request is high and, after a withdrawal, until the next request; the write bus loads them only when the synchronized request starts an access"
@@ -32,7 +37,7 @@ reason = "completion level of the core side, taken back into the register-port d
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_hold"]
-reason = "held until the request falls; reg_rdata loads it only at the edge where the synchronized completion raises reg_ack"
+reason = "held until the request falls, and through a register-port reset until after the port is in reset; reg_rdata loads it only at the edge where the synchronized completion raises reg_ack"
 
 [[crossing]]
 scheme = "reset"

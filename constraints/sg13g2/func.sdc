@@ -79,11 +79,12 @@ set_output_delay {*}$port -max 6.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$port -min 0 [get_ports {scan_out[8]}]
 
 # clock-domain crossings
-set into_core [get_pins {u_regs/u_req_sync/meta*/D u_regs/bus_write*/D u_regs/bus_read*/D u_regs/bus_addr*/D u_regs/bus_wdata*/D}]
+set into_core [get_pins {u_regs/u_req_sync/meta*/D u_port_reset_core/meta*/D u_regs/bus_write*/D u_regs/bus_read*/D u_regs/bus_addr*/D u_regs/bus_wdata*/D}]
 set into_port [get_pins {u_port/u_done_sync/meta*/D u_port/reg_rdata*/D}]
-# clk and cfg_clk are asynchronous. The request level enters a two-flop synchronizer, and the
-# write bus takes the held flag, address and data only when the synchronized request starts an
-# access, so these paths are bounded to one core period and have no hold check.
+# clk and cfg_clk are asynchronous. The request level and the port's synchronized reset each enter
+# a two-flop synchronizer, and the write bus takes the held flag, address and data only when the
+# synchronized request starts an access, so these paths are bounded to one core period and have
+# no hold check.
 set_max_delay 5.714 -ignore_clock_latency -from [get_clocks cfg_clk] -to $into_core
 set_false_path -hold -from [get_clocks cfg_clk] -to $into_core
 # The completion level returns through a two-flop synchronizer, and reg_rdata takes the held read
