@@ -94,26 +94,29 @@ foreach direction {INPUT OUTPUT} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus FIRM
         dict lappend taken $y [list $x [expr {$x + $width}]]
-        lappend exchange_buffers $buffer $net
+        lappend exchange_buffers $buffer $net $direction
     }
 }
 
 # A cell marked do-not-touch gets no supply from global_connect, so its pins are connected first.
 global_connect
-foreach {buffer net} $exchange_buffers {
+foreach {buffer net direction} $exchange_buffers {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
 }
-puts "exchange buffers fixed at their pins: [expr {[llength $exchange_buffers] / 2}]"
+puts "exchange buffers fixed at their pins: [expr {[llength $exchange_buffers] / 3}]"
 
 # global placement
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
 
 # Hold repair stops with an error where the only load of a flop is a do-not-touch cell, so the
-# exchange buffers keep their sites but can be sized and take delay cells on their inner side.
-# Only the pin nets stay untouched.
-foreach {buffer net} $exchange_buffers {
-    $buffer setDoNotTouch 0
+# exchange output buffers keep their sites but can be sized and take delay cells on their inner
+# side. The input buffers stay do-not-touch, because a larger one would put more than an exchange
+# output's load on the neighbour's wire (IHP sg13g2_buf_8, 8.0 fF against 3.5 fF of buf_4).
+foreach {buffer net direction} $exchange_buffers {
+    if {$direction eq "OUTPUT"} {
+        $buffer setDoNotTouch 0
+    }
     $buffer setPlacementStatus PLACED
 }
 
