@@ -262,14 +262,13 @@ at the next frame marker with its cells' state taken as zero.
 
 The register port is a four-phase request and acknowledge handshake on ``cfg_clk`` (50 MHz,
 asynchronous to ``clk``). The ``reg_*`` inputs and outputs have a budget of 8 ns on ``cfg_clk``.
-``reg_ack`` rises within 10 ``cfg_clk`` cycles of ``reg_req``. The handshake, the register map
-and the outcome of requests that meet resets are given in the FREC interface, sections Register
-handshake and Where requests and events meet.
+The handshake and its timing, the register map and the outcome of requests that meet resets are
+given in the FREC interface, sections Register handshake and Where requests and events meet.
 
 Scan
 ====
 
-Every flop is on a scan chain except the 16 flops of the reset and clock-domain synchronizers.
+Every flop is on a scan chain except the 14 flops of the reset and clock-domain synchronizers.
 Eight chains serve ``clk`` and a ninth serves ``cfg_clk``. The clk flops are cut into eight
 stripes of equal count from west to east. Chain ``k`` (0 to 7) runs north through the west half
 of stripe ``k`` and back south through its east half, and its ``scan_in[k]`` and ``scan_out[k]``

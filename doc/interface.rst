@@ -75,8 +75,8 @@ Neighbour exchange
 ==================
 
 ``west_out_amp`` carries the raw amplitude of cell 0 and ``east_out_amp`` that of the east edge
-cell, each with its valid high for one cycle. They change only when their valid is high. The
-inputs ``west_in_*`` and ``east_in_*`` are registered at every edge. Abutted instances join
+cell, each with its valid high for one cycle. They change only when their valid is high, and a
+core reset clears them to zero. The inputs ``west_in_*`` and ``east_in_*`` are registered at every edge. Abutted instances join
 ``west_in`` to the west neighbour's ``east_out`` and ``east_in`` to the east neighbour's
 ``west_out``. The end instances of a row tie their neighbour inputs to zero.
 
@@ -93,15 +93,17 @@ The register port is a four-phase request/acknowledge handshake on ``cfg_clk``:
 4. ``frec`` drops ``reg_ack``. The requester may raise ``reg_req`` again once ``reg_ack`` is
    low and ``reg_req`` has been low at three rising edges of ``cfg_clk``.
 
-``reg_rdata`` changes only at the edge where ``reg_ack`` rises. It carries the read data of a
-read and zero for a write, and keeps that value until the next acknowledge. ``reg_ack`` rises
-within 10 ``cfg_clk`` cycles of ``reg_req`` on both kits, and falls within 6 cycles of
-``reg_req`` falling.
+``reg_rdata`` changes only at the edge where ``reg_ack`` rises, or where a register-port reset
+clears it to zero. It carries the read data of a read and zero for a write, and keeps that value
+until the next acknowledge.
 
-Let ``C0`` be the ``cfg_clk`` edge that registers ``reg_req`` high. A write is applied at core
-edge ``Ew``, the fourth or fifth ``clk`` edge after ``C0``, and takes effect on the samples as
-the specification's coefficient table states. A read returns the register's value at one core
-edge in the same window.
+Let ``C0`` be the ``cfg_clk`` edge that registers ``reg_req`` high. On both kits ``reg_ack`` is
+high after edge ``C0 + 9`` at the latest, or, for a request that waits for a core reset, within
+10 ``cfg_clk`` cycles after ``rst_n`` rises. It is low after the fifth edge that follows the
+first edge that samples ``reg_req`` low. A write is applied at core edge ``Ew``, the fourth or
+fifth ``clk`` edge after ``C0``, and takes effect on the samples as the specification's
+coefficient table states. A read returns the value that the register holds just before one core
+edge of the same window.
 
 Register map
 ============
@@ -137,7 +139,9 @@ Cells ``c`` run from 0 to 11 and weight sets ``s`` from 0 to 3, so the map is fu
    STATUS    8 + l   RO      ``running[l]``: lane ``l`` is running (not waiting)
    ========  ======  ======  =============================================================
 
-A frame error in the cycle of a write of one to its bit leaves the bit set.
+The bit is set at edge ``t + 2`` for the sample registered in R0 at edge ``t``, one edge after
+the lane stops running. A write of one applied at ``Ew`` clears the bits set before ``Ew`` and
+leaves set a bit that is set at ``Ew``.
 
 .. table:: Words of cell ``c``
 
@@ -187,11 +191,11 @@ how far the access has gone when the request level falls at the core side.
 
 ``reg_rdata`` keeps its value over a request that gets no acknowledge. The request level that
 the port registers at ``C0`` stays high for at least one ``cfg_clk`` cycle, more than three
-``clk`` cycles on both kits, so the core side always sees it. A request registered while the
-core is out of reset is therefore always started, and a withdrawn write is applied. Only a
-request that waits for the end of a core reset can be withdrawn before it starts. Its write is
-not applied if the core stays in reset for two ``cfg_clk`` cycles after ``reg_req`` falls, and
-may or may not be applied if the core leaves reset earlier.
+``clk`` cycles on both kits, so the core side always sees it. An access starts at core edge
+``Ew - 1``. If the core is in reset from edge ``Ew - 2`` or earlier (specification, Resets), the
+request waits for the end of the reset instead, and only such a request can be withdrawn before
+it starts. Its write is not applied if the core stays in reset for two ``cfg_clk`` cycles after
+``reg_req`` falls, and may or may not be applied if the core leaves reset earlier.
 
 When ``reg_req`` falls, the completion of the withdrawn access can still be on its way to the
 port. The three low edges of step 4 let the completion level fall and pass the port's
@@ -208,8 +212,8 @@ Where requests and events meet
    =====================================================  =========================================
    Case                                                   Outcome
    =====================================================  =========================================
-   a coefficient write while samples of that cell are     each sample uses the old or new value as
-   in flight                                              its reading stage falls before or at and
+   a coefficient write while samples of that cell are in  each sample uses the old or new value as
+   flight                                                 its reading stage falls before or at and
                                                           after ``Ew``
    a write of ``tail_p`` during an idle gap               the next sample uses the new value, since
                                                           products are never stored
@@ -217,10 +221,13 @@ Where requests and events meet
                                                           after ``Ew``, samples in flight drain
    a write of ``CONTROL`` that sets a lane enable         the lane starts at the next frame marker
                                                           with its cells' state taken as zero
-   a write of one to ``frame_error`` in the cycle of      the bit stays set
-   a new frame error
+   a write of one to ``frame_error`` applied at ``Ew``    the bits set before ``Ew`` are cleared,
+   near a new frame error                                 and a bit that is set at ``Ew`` stays set
    a request while the core is in reset                   waits, and completes after the core
-                                                          leaves reset
+                                                          leaves reset: the access starts as the
+                                                          core leaves reset, and a write is applied
+                                                          at edge ``e6`` of the specification's
+                                                          reset timing
    a request withdrawn before ``reg_ack`` rises           a started write is applied, and
                                                           ``reg_ack`` stays low unless it rises at
                                                           the first edge that samples ``reg_req``
@@ -233,10 +240,20 @@ Where requests and events meet
                                                           write is applied or reset, a read returns
                                                           the value before the reset, the default
                                                           or zero
-   a core reset while the completion is on its way        the access finishes with its data, and is
-   back                                                   acknowledged once
-   a register-port reset while an access is busy          ``reg_ack`` falls; the core completes a
-                                                          started write and returns no completion
+   a core reset while the completion is on its way back   the access finishes with its data, and is
+                                                          acknowledged once
+   a register-port reset while an access is busy          ``reg_ack`` falls, and the core completes
+                                                          a started write and returns no
+                                                          completion. A request registered at
+                                                          ``C0`` is started, and its write applied,
+                                                          unless ``cfg_rst_n`` fell between
+                                                          ``C0 - 2`` and ``C0 - 1``, which makes
+                                                          ``C0`` the port's last edge before its
+                                                          reset and loses the request
+   a register-port reset while the completion is on its   ``reg_ack`` can still rise at the first
+   way back                                               or second ``cfg_clk`` edge after
+                                                          ``cfg_rst_n`` falls, with the access's
+                                                          data, and is low after the third
    a request right after a register-port reset            held until the core side's completion
                                                           level is low, then served normally
    a sample in the first cycle after a core reset         accepted if it carries a frame marker

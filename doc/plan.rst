@@ -90,8 +90,9 @@ Pedestal
 Tail canceller
    ``Y = sat(4096 x - tail_q x1 + rnd(tail_p y1, 12), 28)``. ``Y`` is the output ``y`` with
    twelve fraction bits. The state becomes ``x1 = x`` and ``y1 = Y``. Keeping the fraction bits
-   in the fed-back value lets a decaying tail fall below one count, so the filter has no dead
-   band. The output to the next stage is rounded to whole counts:
+   in the fed-back value lets a decaying tail fall below half a count, so ``yi`` reaches zero,
+   except at ``tail_p`` = 4095, where a positive tail stops at ``Y`` = 2048 and ``yi`` stays at 1.
+   The output to the next stage is rounded to whole counts:
    ``yi = sat(rnd(Y, 12), 16)``.
 
 Baseline tracker
@@ -343,8 +344,9 @@ Resets
 into its clock domain by a reset synchronizer: two flops with asynchronous reset that release
 synchronously, followed by two plain flops. Every other flop resets synchronously from the last
 plain flop, so both the assertion and the release of a reset reach the logic on a clock edge.
-``cfg_rst_n`` also has a synchronizer of its own into the core domain for the core side of the
-handshake.
+The core side of the handshake takes the port's synchronized reset through a two-flop
+synchronizer into the core domain. It therefore enters reset only after the port's own reset is
+up, and an acknowledge at the port's last edges before that reset still carries its access's data.
 
 If ``rst_n`` falls between edges ``e0`` and ``e1``, the core is in reset from edge ``e2`` and
 every valid is low after edge ``e3``. If ``rst_n`` rises between edges ``e0`` and ``e1``, the
@@ -494,7 +496,8 @@ tree fans out from there through the clock gates.
 
 Skew is at most 80 ps on ASAP7 and 0.6 ns on IHP. It is measured as the spread of the propagated
 ``clk`` arrival over the register clock pins, with the extracted parasitics of the routed block, at
-each corner, without the 5% timing derates. The derated figure of sign-off is reported beside it.
+each corner, with the 5% timing derates of the functional constraints. Sign-off's figure is
+reported beside it.
 The port flops on all four edges are held to
 the port-skew window of sign-off (ASAP7 5% of the period or 30 ps, IHP 2% or 300 ps, of the mean
 arrival).
