@@ -66,17 +66,23 @@ module frec_tb #(parameter int LANES = 2);
   endfunction
 
   // clocks
+  // a test sets clk_lead to place the next rising clk edge that far after the next rising cfg_clk edge
+  real clk_lead = -1.0;
+
   initial begin : clocks
     real half;
     real clk_next;
     real cfg_next;
     real guard;
     real phase;
+    real origin;
+    real shift;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     half = period_ns / 2.0;
     guard = 0.02;
     clk_next = half;
     cfg_next = 7.3;
+    origin = 0.0;
     forever begin
       if (clk_next <= cfg_next) begin
         #((clk_next - $realtime / 1ns) * 1ns);
@@ -85,9 +91,19 @@ module frec_tb #(parameter int LANES = 2);
       end else begin
         #((cfg_next - $realtime / 1ns) * 1ns);
         cfg_clk = ~cfg_clk;
+
+        // clk phase moved by stretching the current clk half cycle, so no clk cycle is ever shorter
+        if (cfg_clk && clk_lead >= 0.0) begin
+          shift = cfg_next + clk_lead - (clk ? clk_next + half : clk_next);
+          shift -= 2.0 * half * $floor(shift / (2.0 * half));
+          clk_next += shift;
+          origin += shift;
+          clk_lead = -1.0;
+        end
+
         cfg_next += 10.0;
         // cfg_clk edges are moved clear of every clk edge, so that no edge of one clock meets an edge of the other
-        phase = cfg_next - half * $floor(cfg_next / half);
+        phase = (cfg_next - origin) - half * $floor((cfg_next - origin) / half);
         if (phase < guard || half - phase < guard) cfg_next += 2.0 * guard;
       end
     end
@@ -520,6 +536,7 @@ module frec_tb #(parameter int LANES = 2);
   longint access_k = 0;
   longint access_deadline = 0;
   longint access_drop_edge = 0;
+  longint access_latency = 0;
   bit access_reset_overlap = 0;
   int access_value_before = 0;
   int reset_after_c0 = -1;
@@ -696,6 +713,7 @@ module frec_tb #(parameter int LANES = 2);
         // reg_ack can still rise at the edge that first samples reg_req low, and shows here one edge later
         if (!reg_req && fall_edge < 0) fall_edge = cfg_edges;
         if (ack) begin
+          access_latency = cfg_edges - 1 - access_c0;
           acknowledge(rdata);
           if (!reg_req) begin
             access_state = ACCESS_DROPPED;
@@ -1027,6 +1045,120 @@ module frec_tb #(parameter int LANES = 2);
     drain();
   endtask
 
+  // a read whose reg_ack is due at edge A = C0 + latency, with cfg_rst_n falling fall_ns after edge A - ahead
+  task automatic read_meets_port_reset(input int addr, input int expected, input real lead, input int latency,
+                                       input int ahead, input real fall_ns, input bit hold, output bit acked);
+    int value;
+    bit ack_was_high;
+    string request;
+    string setting;
+    request = hold ? "held" : "dropped";
+    setting = $sformatf("cfg_rst_n falling %0.1f ns after edge A-%0d of reg_ack at A, request %s, clk lead %0.3f ns",
+                        fall_ns, ahead, request, lead);
+    acked = 0;
+
+    // same clk phase as the undisturbed read
+    clk_lead = lead;
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    reg_write = 1'b0;
+    reg_addr = 7'(addr);
+    reg_req = 1'b1;
+    access_write = 0;
+    access_addr = addr;
+    access_loose = 0;
+    access_state = ACCESS_REQUESTED;
+    repeat (latency - ahead + 1) @(posedge cfg_clk);
+    #(fall_ns * 1ns);
+    if (reg_ack) fail($sformatf("read of %02h acknowledged before edge A, %s", addr, setting));
+
+    // the requester shares the reset and drops its request, or stays out of it and holds the request
+    cfg_rst_n = 1'b0;
+    port_reset_window = 1;
+    access_state = ACCESS_IDLE;
+    if (!hold) reg_req = 1'b0;
+
+    // the port still works at two edges, and its reset lands at the third
+    for (int step = 1; step <= 6; step++) begin
+      ack_was_high = reg_ack;
+      @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      if (step >= 3) begin
+        if (reg_ack) fail($sformatf("reg_ack high at cfg_clk edge %0d after the fall, %s", step, setting));
+      end else if (reg_ack && !ack_was_high) begin
+        acked = 1;
+        if (int'(reg_rdata) != expected)
+          fail($sformatf("read of %02h acknowledged with reg_rdata %04h, expected %04h, %s", addr, reg_rdata, expected,
+                         setting));
+      end
+    end
+    cfg_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+
+    // read in the first cycle after the reset, where a held request is taken up again
+    read_reg(addr, value);
+    if (value != expected)
+      fail($sformatf("read of %02h in the first cycle after the reset returned %04h, expected %04h, %s", addr, value,
+                     expected, setting));
+  endtask
+
+  task automatic port_reset_before_ack();
+    int addresses [3];
+    int expected [3];
+    int latency [3][3];
+    real leads [3];
+    real falls [4];
+    int acks [2][2];
+    int value;
+    int pick;
+    bit acked;
+    string request;
+    addresses[0] = 0;
+    expected[0] = 16'h4610 + LANES;
+    addresses[1] = 1;
+    expected[1] = all_lanes();
+    addresses[2] = cell_word(CELLS - 1, 4);
+    expected[2] = random_range(16, 4095);
+    write_reg(addresses[2], expected[2]);
+
+    // 20 ns is 3.5 IHP clk periods, so cfg_clk meets clk at only two phases, and every read sets the clk phase
+    leads = '{0.15 * period_ns, 0.45 * period_ns, 0.8 * period_ns};
+    falls = '{1.3, 6.4, 11.8, 17.2};
+
+    // undisturbed reads for the edge of reg_ack
+    foreach (leads[l])
+      foreach (addresses[a]) begin
+        clk_lead = leads[l];
+        @(posedge cfg_clk);
+        read_reg(addresses[a], value);
+        latency[l][a] = int'(access_latency);
+        if (value != expected[a])
+          fail($sformatf("read of %02h returned %04h, expected %04h", addresses[a], value, expected[a]));
+        $display("clk lead %0.3f ns: read of %02h acknowledged at edge C0+%0d", leads[l], addresses[a], latency[l][a]);
+      end
+
+    acks = '{'{0, 0}, '{0, 0}};
+    pick = 0;
+    foreach (leads[l])
+      for (int ahead = 2; ahead >= 1; ahead--)
+        for (int hold = 0; hold < 2; hold++)
+          foreach (falls[f]) begin
+            read_meets_port_reset(addresses[pick], expected[pick], leads[l], latency[l][pick], ahead, falls[f],
+                                  hold == 1, acked);
+            acks[ahead - 1][hold] += int'(acked);
+            pick = (pick + 1) % 3;
+          end
+    for (int ahead = 2; ahead >= 1; ahead--)
+      for (int hold = 0; hold < 2; hold++) begin
+        request = (hold == 1) ? "held" : "dropped";
+        $display("cfg_rst_n falling after edge A-%0d, request %s: %0d of %0d reads acknowledged in the reset", ahead,
+                 request, acks[ahead - 1][hold], $size(leads) * $size(falls));
+      end
+    if (acks[0][0] + acks[0][1] + acks[1][0] + acks[1][1] == 0)
+      fail("no read was acknowledged in a port reset, so no acknowledge's data was checked");
+  endtask
+
   task automatic run_port_reset();
     int value;
     int pedestal;
@@ -1087,6 +1219,9 @@ module frec_tb #(parameter int LANES = 2);
     reg_access(1'b0, 0, 0, 1'b1, value);
     write_reg(weight_word(0, 1), random_weight() & 16'h03ff);
     configure_random(0);
+
+    // port reset in each of the two cycles before a read's reg_ack
+    port_reset_before_ack();
     core_cycles(200);
     drain();
   endtask
