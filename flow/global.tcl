@@ -110,14 +110,16 @@ puts "exchange buffers fixed at their pins: [expr {[llength $exchange_buffers] /
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
 
 # Hold repair stops with an error where the only load of a flop is a do-not-touch cell, so the
-# exchange output buffers keep their sites but can be sized and take delay cells on their inner
-# side. The input buffers stay do-not-touch, because a larger one would put more than an exchange
-# output's load on the neighbour's wire (IHP sg13g2_buf_8, 8.0 fF against 3.5 fF of buf_4).
+# exchange output buffers are released to be sized and moved, and take delay cells on their inner
+# side. The input buffers stay fixed and do-not-touch. Released, the IHP east ones were moved up
+# to 40 um from their pins in the tree stage, and a larger size would add its pin (sg13g2_buf_8
+# has 8.0 fF against 3.5 fF), either of which puts more than an exchange output's load on the
+# neighbour's wire.
 foreach {buffer net direction} $exchange_buffers {
     if {$direction eq "OUTPUT"} {
         $buffer setDoNotTouch 0
+        $buffer setPlacementStatus PLACED
     }
-    $buffer setPlacementStatus PLACED
 }
 
 # clock of each flop
