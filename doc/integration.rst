@@ -251,10 +251,9 @@ Resets and register port
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low and may be
 driven asynchronously, because each is taken into its clock domain by a reset synchronizer. The
-constraints bound both to one core period from the pin and give them no hold check. Each reset
-must be held low for at least five cycles of its clock with the clock running. Either reset can
-be used alone. Their timing and effect are given in the FREC design specification, section
-Resets.
+constraints bound both to one core period from the pin and give them no hold check. Either
+reset can be used alone. Their timing, their effect, their minimum length and the clocks that
+must run during each are given in the FREC design specification, section Resets.
 
 An instance in core reset drives ``res_valid`` and both exchange valids low. Its neighbours then
 count its edge cells as zero, as at a tied-off end of the row. After the reset each lane starts

@@ -352,7 +352,9 @@ If ``rst_n`` falls between edges ``e0`` and ``e1``, the core is in reset from ed
 every valid is low after edge ``e3``. If ``rst_n`` rises between edges ``e0`` and ``e1``, the
 core leaves reset after edge ``e4``, and the first sample that can be accepted is the one
 registered in R0 at edge ``e5``. The register port behaves alike on ``cfg_clk``. Each reset
-must be held low for at least five cycles of its clock, with the clock running.
+must be held low for at least five cycles of its clock, with the clock running. A register-port
+reset reaches the core side of the handshake through both clocks, so ``clk`` must run during it
+as well.
 
 Core reset alone
    The coefficients return to their defaults, every state word and every valid is cleared,
