@@ -8,24 +8,22 @@ row pitch equals the width. Abutted instances join their neighbour pins without 
 their supply straps. Each instance takes the core clock at its southwest corner, where the chip's
 clock trunk drops between array positions, and the register-port clock under its spine.
 
-The figures below come from run 28, the release run of 1.1. Run 28 is ``make signoff`` on a
-clean checkout of commit 954ae68, which builds both kits from the RTL to GDS and then runs
-sign-off, the project's own checks and the hand-off.
+The figures below come from run 30, ``make signoff`` on a clean checkout of commit b77a2d1,
+which builds both kits from the RTL to GDS and then runs sign-off, the project's own checks and
+the hand-off. Run 31 ran sign-off, the own checks and the hand-off again on the same databases,
+from a clean checkout of commit 6781251.
 
-.. table:: Results of run 28
+.. table:: Results of runs 30 and 31
 
    ==========  =============================================  =============================================
    Check       ASAP7                                          IHP
    ==========  =============================================  =============================================
-   sign-off    ``SIGNOFF PASS``                               ``SIGNOFF PASS``
-   own checks  pass                                           pass, except two exchange inputs of the row
-                                                              check (below)
+   sign-off    ``SIGNOFF PASS`` (run 31)                      ``SIGNOFF PASS`` (run 31)
+   own checks  pass                                           pass
    ==========  =============================================  =============================================
 
-Both sign-off runs inside ``make signoff`` passed, ``record`` included, and
-``signoff run --release`` on the same final databases gave ``SIGNOFF PASS`` on both levels.
-Setup slack at the slow corner is +101.5 ps on ASAP7 and +0.418 ns on IHP, and hold slack at the
-fast corner +1.2 ps and +0.037 ns.
+Setup slack at the slow corner is +89.9 ps on ASAP7 and +0.391 ns on IHP, and hold slack at the
+fast corner +0.9 ps and +0.035 ns.
 
 Row requirements
 ================
@@ -49,38 +47,38 @@ Clock
 enters on the south edge under the spine. The abstract obstructs all layers that the block uses
 over its whole outline, and the chip reaches both pins from the south, outside the outline.
 
-.. table:: Clock pins, from the LEF and Liberty models of run 28
+.. table:: Clock pins, from the LEF and Liberty models of run 30
 
    ===========  =====  ======  ==========================  ===========================
    Pin          Kit    Layer   x from the west edge        Capacitance, slow to fast
    ===========  =====  ======  ==========================  ===========================
-   ``clk``      ASAP7  M3      1.080 to 1.098 um           13.4 to 14.3 fF
-   ``clk``      IHP    Metal2  4.70 to 4.90 um             157 to 135 fF
-   ``cfg_clk``  ASAP7  M3      34.380 to 34.398 um         6.4 to 7.3 fF
+   ``clk``      ASAP7  M3      1.080 to 1.098 um           13.9 to 14.8 fF
+   ``clk``      IHP    Metal2  4.70 to 4.90 um             156 to 134 fF
+   ``cfg_clk``  ASAP7  M3      34.380 to 34.398 um         6.2 to 7.1 fF
    ``cfg_clk``  IHP    Metal2  376.70 to 376.90 um         60 to 59 fF
    ===========  =====  ======  ==========================  ===========================
 
 Insertion delay
 ---------------
 
-.. table:: ``clk`` insertion, ASAP7 run 28 (limits 350 ps insertion, 80 ps skew)
+.. table:: ``clk`` insertion, ASAP7 run 30 (limits 350 ps insertion, 80 ps skew)
 
    ======  ============  ==========  =======  ======================
    Corner  Mean arrival  Latest      Skew     Model arcs, rising
    ======  ============  ==========  =======  ======================
-   SS      239.2 ps      287.7 ps    73.8 ps  191.4 to 238.6 ps
-   TT      179.1 ps      224.2 ps    66.3 ps  147.8 to 187.9 ps
-   FF      146.3 ps      191.7 ps    64.0 ps  122.1 to 163.0 ps
+   SS      243.2 ps      291.2 ps    74.3 ps  194.8 to 242.3 ps
+   TT      181.8 ps      224.1 ps    65.6 ps  147.9 to 187.8 ps
+   FF      148.1 ps      188.5 ps    61.5 ps  121.0 to 160.2 ps
    ======  ============  ==========  =======  ======================
 
-.. table:: ``clk`` insertion, IHP run 28 (limits 2.7 ns insertion, 0.6 ns skew)
+.. table:: ``clk`` insertion, IHP run 30 (limits 2.7 ns insertion, 0.6 ns skew)
 
    =======  ============  ==========  =======  ======================
    Corner   Mean arrival  Latest      Skew     Model arcs, rising
    =======  ============  ==========  =======  ======================
-   slow     1.984 ns      2.18 ns     0.41 ns  1.631 to 1.813 ns
-   typical  1.269 ns      1.40 ns     0.27 ns  1.066 to 1.188 ns
-   fast     0.868 ns      0.96 ns     0.18 ns  0.745 to 0.838 ns
+   slow     1.984 ns      2.19 ns     0.40 ns  1.637 to 1.822 ns
+   typical  1.270 ns      1.40 ns     0.26 ns  1.072 to 1.189 ns
+   fast     0.870 ns      0.96 ns     0.18 ns  0.749 to 0.837 ns
    =======  ============  ==========  =======  ======================
 
 The mean arrival is the average that sign-off takes over the register clock pins, each midway
@@ -94,11 +92,11 @@ an ideal edge at the input of the driving cell that the constraints place on ``c
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 models. They start at the pin itself, with no driver and no derates, on the parasitics of the
 flow's extraction at that corner. On IHP much of the gap between the two sets of figures is the
-delay of the constraints' driver into the 157 fF of the pin at slow. The chip's trunk is timed to the pin, with the
+delay of the constraints' driver into the 156 fF of the pin at slow. The chip's trunk is timed to the pin, with the
 pin capacitance above as its load, and the block's insertion is then added from the models.
 
-The mean ``cfg_clk`` arrival is 131.6, 97.4 and 78.2 ps at SS, TT and FF on ASAP7 and
-0.785, 0.501 and 0.341 ns at slow, typical and fast on IHP.
+The mean ``cfg_clk`` arrival is 130.7, 96.7 and 77.6 ps at SS, TT and FF on ASAP7 and
+0.791, 0.504 and 0.342 ns at slow, typical and fast on IHP.
 
 Skew between instances
 ----------------------
@@ -142,14 +140,14 @@ The row check times three abutted instances flat, with the same ``clk`` arrival 
 ``clk`` pins, and again from the Liberty models. Its worst exchange slacks are the margins that
 the built block leaves when the instances see no difference in clock arrival.
 
-.. table:: Exchange slack of the three-instance row, run 28
+.. table:: Exchange slack of the three-instance row, run 30
 
    =====================================  ==================  ==================
    Figure                                 ASAP7               IHP
    =====================================  ==================  ==================
-   worst setup slack, flat                578.2 ps at SS      2.939 ns at slow
-   worst hold slack, flat                 76.1 ps at FF       0.509 ns at fast
-   largest difference, models to flat     1.7 ps              0.021 ns
+   worst setup slack, flat                574.9 ps at SS      2.705 ns at slow
+   worst hold slack, flat                 79.3 ps at FF       0.516 ns at fast
+   largest difference, models to flat     1.7 ps              0.013 ns
    limit of the difference, 5% of period  47.2 ps             0.286 ns
    =====================================  ==================  ==================
 
@@ -166,13 +164,10 @@ The models hold only for the drivers and loads that the constraints assume at th
    ===========================  =====================  ================
 
 In a row the neighbour's exchange output drives an exchange input directly, so an exchange
-input must present no more than the exchange-output load above. Each exchange buffer sits in the
-site nearest its pin. In the slow models of run 28 the largest exchange input is 0.80 fF on
-ASAP7 (``east_in_amp[15]``), and on IHP two inputs exceed the 10 fF: ``east_in_amp[11]`` with
-10.7 fF and ``east_in_amp[8]`` with 10.1 fF, where several east buffers share a row (run 27:
-9.2 fF at most). The row check fails on an exchange input above the exchange-output load of its
-kit, so it failed on IHP in run 28. The neighbour driving those two pins sees up to 0.7 fF more
-than its own sign-off assumed.
+input must present no more than the exchange-output load above. Each exchange input buffer is
+fixed in the site nearest its pin. In the slow models of run 30 the largest exchange input is
+0.72 fF on ASAP7 (``east_in_amp[15]``) and 7.2 fF on IHP (``west_in_amp[8]``). The row check
+fails on an exchange input above the exchange-output load of its kit.
 
 Power
 =====
@@ -194,14 +189,14 @@ the straps of abutted instances join. There is no ring.
    IHP    Metal5, pins    horizontal  2.2 um    50.4 um for a pair    2.2 um
    =====  ==============  ==========  ========  ====================  =============
 
-In the LEF of run 28 the lowest ASAP7 pair has VSS at y = 0.909 to 1.197 um and VDD at
+In the LEF of run 30 the lowest ASAP7 pair has VSS at y = 0.909 to 1.197 um and VDD at
 y = 1.293 to 1.581 um, and the lowest IHP pair has VSS at y = 14.86 to 17.06 um and VDD at
 y = 19.26 to 21.46 um. Each pair repeats at its pitch up to the north edge.
 
 The chip feeds the block where its own straps, on M7 (ASAP7) or TopMetal1 (IHP), cross the top
 straps. The power analysis of the block assumes the chip straps below, running north to south
 over the macro with VDD and VSS alternating. The block is fed only where a chip strap crosses a
-top strap of the same net, at 154 points per net on ASAP7 and 200 on IHP (run 28).
+top strap of the same net, at 154 points per net on ASAP7 and 200 on IHP (run 30).
 
 .. table:: Chip straps over the macro
 
@@ -221,7 +216,7 @@ The block keeps its drop from the crossings within half of the limit, and the ot
 chip's, from its supply down to the crossings. The drop is a share of the typical supply, 0.7 V
 on ASAP7 and 1.2 V on IHP, and applies to each rail.
 
-.. table:: Static IR drop per rail, run 28
+.. table:: Static IR drop per rail, run 30
 
    =======================================  ======================  ======================
    Figure                                   ASAP7                   IHP
@@ -229,7 +224,7 @@ on ASAP7 and 1.2 V on IHP, and applies to each rail.
    limit of the specification               2%                      3%
    block's share, from the crossings        1% (7 mV)               1.5% (18 mV)
    chip's share, down to the crossings      1% (7 mV)               1.5% (18 mV)
-   block's drop, worst rail                 0.447% (3.13 mV, VDD)   0.133% (1.60 mV, VSS)
+   block's drop, worst rail                 0.460% (3.22 mV, VDD)   0.131% (1.57 mV, VSS)
    =======================================  ======================  ======================
 
 The block's power is measured by sign-off at the typical corner, on the activity of the
@@ -238,12 +233,12 @@ testbench's sustained workload, in which each lane takes one sample per cycle.
 .. table:: Power at the typical corner on the workload
 
    ===============================  ==================  ==================
-   Figure                           ASAP7, run 28       IHP, run 28
+   Figure                           ASAP7, run 30       IHP, run 30
    ===============================  ==================  ==================
-   total                            18.16 mW            77.78 mW
-   clock network                    5.64 mW             32.24 mW
+   total                            18.30 mW            77.71 mW
+   clock network                    5.74 mW             32.21 mW
    leakage                          0.052 mW            0.010 mW
-   supply current                   25.9 mA at 0.7 V    64.8 mA at 1.2 V
+   supply current                   26.1 mA at 0.7 V    64.8 mA at 1.2 V
    ===============================  ==================  ==================
 
 Resets and register port
@@ -274,7 +269,7 @@ of stripe ``k`` and back south through its east half, and its ``scan_in[k]`` and
 lie on the south edge under the stripe. Chain 8 holds the register-port flops, and its pins lie
 under the spine beside ``scan_en`` and ``test_mode``.
 
-.. table:: Scan chains, run 28
+.. table:: Scan chains, run 30
 
    =====  ===========  ======  ===========================
    Chain  Clock        Flops   ASAP7 ``scan_out``
@@ -323,22 +318,22 @@ In ``shift`` both clocks run at the 20 ns test period, and each port has 30% of 
 The flush of all nine chains is simulated on the final netlist (``make scan-flush``). The
 simulation holds ``scan_en`` and ``test_mode`` high, shifts zeros through the chains and then a
 random pattern, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the
-rising edge, with both clocks in phase. In run 28 it passed on both kits with the lengths above,
+rising edge, with both clocks in phase. In run 30 it passed on both kits with the lengths above,
 4,189 flops in all. Capture is not simulated.
 
 Run 20 was the first sign-off of ``shift`` with ``scan_en`` switching as in the table above, so
 capture at the test clock is timed too. On ASAP7 it missed hold by 40 ps on paths from
 ``scan_en`` with its ``cfg_clk`` budget to the scan enables of ``clk`` registers behind clock
 gates, which the flow did not time (see Hand-off for the cause). Since commit bcba68b the flow
-repairs ``shift`` with ``test_mode`` free of case analysis, and in run 28 the worst ``shift``
-hold slack is +1.3 ps on ASAP7 and +0.042 ns on IHP, both at the fast corner.
+repairs ``shift`` with ``test_mode`` free of case analysis, and in run 30 the worst ``shift``
+hold slack is +0.9 ps on ASAP7 and +0.035 ns on IHP, both at the fast corner.
 
 Hand-off
 ========
 
 ``make handoff KIT=asap7`` (or ``KIT=sg13g2``) writes the hand-off of the routed block into
 ``build/KIT/handoff/``, and ``make handoff-check`` reads it back. The names below are those of
-the manifests of run 28. Each kit hands off 15 files and the manifest.
+the manifests of run 30. Each kit hands off 15 files and the manifest.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -424,7 +419,7 @@ the sequential libraries without that condition. The ASAP7 ``frec_shift.sdc`` th
 ``test_mode`` at 1. The IHP clock gate has no such condition, and its ``frec_shift.sdc`` holds
 ``test_mode`` at 1.
 
-In run 28 both read-backs passed all 33 lines, within 1.1 ps of sign-off on ASAP7 and 0.3 ps on
+In run 30 both read-backs passed all 33 lines, within 0.1 ps of sign-off on ASAP7 and 0.4 ps on
 IHP, and both manifests give the tree as ``clean``.
 
 Not covered
@@ -437,12 +432,12 @@ The hand-off leaves these items to the chip or unchecked:
   deck. There sign-off traces the metal and vias of the GDS to the cell pins and checks that each
   n-well reaches a tap, and extracts no device. No LVS of ``frec_physical.v`` against
   ``frec.gds`` has been run.
-* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 28), but not the density
+* DRC. On IHP sign-off ran 862 KLayout rules without a marker (run 30), but not the density
   rules, and the flow draws no metal fill. The chip must fill the area of the block and check
   density. On ASAP7 the flow's deck ran 258 rules on 36 of the 96 windows of the die, and the
-  11,318 markers that it found (run 28) lie in 14 rules that stock blocks break too and were not
+  11,372 markers that it found (run 30) lie in 15 rules that stock blocks break too and were not
   judged.
-* Antennas. IHP sign-off found no net that breaks an antenna rule (run 28). ASAP7 has no antenna
+* Antennas. IHP sign-off found no net that breaks an antenna rule (run 30). ASAP7 has no antenna
   rules. The LEF of neither kit has antenna figures, and a chip antenna check sees no gate or
   diode area behind the block's pins.
 * Parasitics. The Liberty models and SPEF come from the flow's extraction (OpenRCX with the kit's

@@ -31,7 +31,10 @@ commit 06e2530, was stopped at global route. Run 24 is ``make signoff`` on a cle
 commit 8cddf58 on a new machine, whose ASAP7 level was stopped in detailed routing; run 25
 (commit 7fc86fa) stopped at the tree on both kits and run 26 was stopped by hand at the tree;
 run 27 is ``make signoff`` on a clean checkout of commit 746b839, and run 28, the release run of
-1.1, on one of commit 954ae68.
+1.1, on one of commit 954ae68. Run 29 is ``make signoff`` on a clean checkout of commit 263dce8,
+stopped after its IHP level, run 30 one on commit b77a2d1 with an empty build folder, and run 31
+one on commit 6781251 with a copy of run 30's build folder, which ran sign-off and the own checks
+again on run 30's databases.
 The overflow of run 1 was not kept.
 
 .. table:: Runs
@@ -77,6 +80,9 @@ The overflow of run 1 was not kept.
    27   ASAP7  prefix adders        final   +102 ps   0          +1.7 ps   0         0; ECO 0            5,346 um2    37,416
    28   IHP    prefix adders        final   +418 ps   0          +37 ps    0         0                   674,841 um2  43,617
    28   ASAP7  prefix adders        final   +102 ps   0          +1.2 ps   0         0; ECO 0            5,346 um2    37,416
+   29   IHP    port reset           final   +364 ps   0          +21 ps    0         0                   675,253 um2  43,657
+   30   IHP    port reset           final   +391 ps   0          +35 ps    0         0                   674,741 um2  43,630
+   30   ASAP7  port reset           final   +89.9 ps  0          +0.9 ps   0         0; ECO 0            5,365 um2    37,628
    ===  =====  ===================  ======  ========  =========  ========  ========  ==================  ===========  ======
 
 Run 5 was made from the files of commit 510817a, runs 6 to 8 from those of commit 84cd32f,
@@ -94,4 +100,4 @@ Records: ``place_1_fences.rst`` (runs 1), ``place_2_seeded.rst`` (runs 2 and 3),
 ``signoff_11_12.rst`` (runs 11 and 12), ``signoff_13_14.rst`` (runs 13 and 14), ``signoff_15.rst`` (run 15), ``signoff_16_17.rst``
 (runs 16 and 17), ``signoff_18_clean.rst`` (run 18), ``signoff_19_hold.rst`` (run 19) and
 ``signoff_20_release.rst`` (run 20), ``signoff_23_release.rst`` (runs 22 and 23) and
-``signoff_27_rebuild.rst`` (runs 24 to 28).
+``signoff_27_rebuild.rst`` (runs 24 to 28) and ``signoff_30_port_reset.rst`` (runs 29 to 31).

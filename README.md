@@ -10,8 +10,31 @@ IHP SG13G2 at 175 MHz.
 
 <img src="runs/sg13g2_layout.png" width="160" alt="IHP routed layout">
 
-Routed IHP layout of run 28, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
-pins). `runs/asap7_layout.png` shows ASAP7 run 28 the same way.
+Routed IHP layout of run 30, Metal1 to Metal5 (the horizontal Metal5 straps are the supply
+pins). `runs/asap7_layout.png` shows ASAP7 run 30 the same way.
+
+## Sign-off
+
+Commit 6781251 is signed off on both levels. Run 30 is `make signoff` on a clean checkout of
+commit b77a2d1 with an empty build folder and the locked limits beside the clone
+(`runs/signoff_30_port_reset.rst`). It built both levels from the RTL to GDS; both met every
+limit and every own check passed. Sign-off's `record` failed on both levels, because the
+recorded figures came from run 27, before the design changed (192 excepted endpoints against
+196 on both, and IHP setup +0.391 ns against +0.524 ns). `signoff run --record` on both final
+databases wrote run 30's figures to `runs/signoff.csv`. Run 31 is `make signoff` on a clean
+checkout of 6781251 with a copy of run 30's build folder, so every layout stage was up to date
+and sign-off, the own checks and the hand-off ran again. It printed `SIGNOFF PASS frec_asap7`
+and `SIGNOFF PASS frec_sg13g2` inside the run, `record` included, and every own check and the
+hand-off read-back passed (closing count 28 passed, 0 failed). `signoff run --release` on both
+final databases, in a second checkout of 6781251, then gave `SIGNOFF PASS` on both levels with
+nothing open. `signoff/pending` is empty. Commits after 6781251 change documents only.
+
+What changed from release 1.1 (causes in `runs/signoff_30_port_reset.rst`):
+- The core side of the register handshake takes the register port's synchronized reset, so an
+  acknowledge at the port's last edges before its reset carries its access's data. The bench's
+  `port_reset` run tests a port reset in each of the two cycles before a read's acknowledge.
+- The exchange input buffers stay fixed beside their pins after global placement. The largest
+  IHP exchange input in the slow model is 7.2 fF (run 30), below the 10 fF of an exchange output.
 
 ## Release 1.1
 
@@ -22,9 +45,9 @@ empty build folder and the locked limits beside the clone, with no file edited a
 recorded. `signoff run --release` on both final databases, in a second checkout of 954ae68,
 then gave `SIGNOFF PASS` on both levels with nothing open. The script's closing count was 27
 passed and 1 failed: every own check passed on ASAP7, and on IHP every one but the row check,
-which found two exchange inputs above the 10 fF of an exchange output in the slow model (listed
-under Open). Run 27, on commit 746b839 with the same stages, had taken another course and met
-every limit and own check. Later commits change documents and `runs/` only.
+which found two exchange inputs above the 10 fF of an exchange output in the slow model. Run 27,
+on commit 746b839 with the same stages, had taken another course and met every limit and own
+check.
 
 What changed from 1.0, and why:
 - The synthesized netlist no longer carries the checkout's path. Yosys named the result wires
@@ -66,32 +89,39 @@ the run.
 
 ## Targets
 
-Figures come from run 28 (`runs/signoff_27_rebuild.rst`), made by `make signoff` from commit
-954ae68; the table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of the
+Figures come from run 30 (`runs/signoff_30_port_reset.rst`), made by `make signoff` from commit
+b77a2d1. Run 31 repeated sign-off and the own checks on the same databases with the same
+figures. The table of runs is `runs/runs.rst`. Bench figures come from the `workload` run of the
 testbench.
 
 | Target | Limit | ASAP7 | IHP |
 | --- | --- | --- | --- |
-| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +101.5 ps; hold +1.2 ps func, +1.3 ps shift | setup +0.418 ns; hold +0.037 ns func, +0.042 ns shift |
+| Core clock at the slow corner, 5% OCV, sign-off | 0.943 ns / 5.714 ns | setup +89.9 ps; hold +0.9 ps func, +0.9 ps shift | setup +0.391 ns; hold +0.035 ns func, +0.035 ns shift |
 | Latency | at most 20 cycles | 13 cycles (bench) | 13 cycles (bench) |
 | Lane throughput | 1 result per lane per cycle | 1.000 (bench) | 1.000 (bench) |
-| Cells | about 45,000 / 30,000 | 37,416 placed | 43,617 placed |
+| Cells | about 45,000 / 30,000 | 37,628 placed | 43,630 placed |
 | Outline, height 1.6 times width, fixed | 60% / 58% utilization; at most 8,868 / 1,030,217 um2 | 73.872 x 117.72 um (8,696 um2), 60.1% at the floorplan | 798.72 x 1,277.64 um (1,020,476 um2), 58.0% at the floorplan |
-| Clock insertion delay, every corner | 350 ps / 2.7 ns | 288, 224 and 192 ps at SS, TT, FF | 2.18, 1.40 and 0.96 ns at slow, typical, fast |
-| Clock skew, every corner (own measure; sign-off's derated figure) | 80 ps / 0.6 ns | 73.8, 66.3 and 64.0 ps; sign-off 32.0 ps | 0.41, 0.27 and 0.18 ns; sign-off 0.182 ns |
-| SLVT share | at most 32% of cells | 0.4% | not applicable |
-| Static IR drop, block share | half of 2% / 3% per rail | 0.447% | 0.133% |
-| Power at TT on the workload | none | 18.16 mW | 77.78 mW |
-| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 1.7 ps of 47.2 ps | passes at every corner, within 0.021 ns of 0.286 ns |
-| Exchange input load, slow model | at most the exchange-output load, 4 fF / 10 fF | 0.80 fF at most | missed: 10.7 and 10.1 fF on two pins, the rest below 10 fF |
+| Clock insertion delay, every corner | 350 ps / 2.7 ns | 291, 224 and 188 ps at SS, TT, FF | 2.19, 1.40 and 0.96 ns at slow, typical, fast |
+| Clock skew, every corner, with the 5% derates (own measure; sign-off's figure) | 80 ps / 0.6 ns | 74.4, 65.6 and 61.5 ps; sign-off 32.5 ps | 0.40, 0.26 and 0.18 ns; sign-off 0.185 ns |
+| SLVT share | at most 32% of cells | 0.3% (120 of 37,628 cells) | not applicable |
+| Static IR drop, block share | half of 2% / 3% per rail | 0.460% | 0.131% |
+| Power at TT on the workload | none | 18.30 mW | 77.71 mW |
+| Row check, exchange slack | positive, views within 5% of flat | passes at every corner, within 1.7 ps of 47.2 ps | passes at every corner, within 0.013 ns of 0.286 ns |
+| Exchange input load, slow model | at most the exchange-output load, 4 fF / 10 fF | 0.72 fF at most | 7.2 fF at most |
 | DRC, LVS, routing | clean | clean (DRC on part of the die, stock-rule markers not judged) | clean |
-| Hand-off read back against sign-off | within 2 ps | 33 of 33 lines pass, within 1.1 ps | 33 of 33 lines pass, within 0.3 ps |
+| Hand-off read back against sign-off | within 2 ps | 33 of 33 lines pass, within 0.1 ps | 33 of 33 lines pass, within 0.4 ps |
 
 The cell counts lie below the planned ASAP7 size and above the IHP one. `LANES` stays at 2:
 `LANES` = 3 would put IHP near 63,000 cells. The design is neither padded nor cut to reach a
 size.
 
 ## Closed and open
+
+Closed since release 1.1:
+- An acknowledge in the register port's last two edges before its reset carries its access's
+  data (bench `port_reset`).
+- The IHP exchange inputs stay below the 10 fF of an exchange output (7.2 fF at most in run 30),
+  and the row check passes on both kits.
 
 Closed in release 1.1:
 - A rebuild's course can be compared stage by stage (fingerprints), the netlist no longer
@@ -103,22 +133,21 @@ Closed in release 1.1:
   5.4 to 1.7 ps on ASAP7.
 - Each corner's models, SPEF and flat row check use that corner's parasitics.
 - The flow reads the port budgets on its parasitics as sign-off does. `make hold-extraction`
-  shows its worst port setup and hold within 2 ps of one corner a session at each corner (IHP
-  run 24: 1.95 ps at most, run 27: 0.8 ps, run 28: 0.3 ps on IHP and 1.0 ps on ASAP7). A two-corner session takes one reference register for
-  both corners, which OpenSTA cannot split, so the hold margins (5 ps ASAP7, 0.03 ns IHP) cover
-  that difference and the check fails if they stop doing so (`tests/cases/port_heavier_load.tcl`).
-- The ASAP7 ECO had nothing to repair in runs 27 and 28, so it routed nothing and never
+  shows its worst port setup and hold within 2 ps of one corner a session at each corner
+  (run 30: 1.1 ps on ASAP7, 0.4 ps on IHP). A two-corner session takes one reference register
+  for both corners, which OpenSTA cannot split, so the hold margins (5 ps ASAP7, 0.03 ns IHP)
+  cover that difference and the check fails beyond 2 ps (`tests/cases/port_heavier_load.tcl`).
+- The ASAP7 ECO had nothing to repair in runs 27, 28 and 30, so it routed nothing and never
   restarted.
 - Earlier releases closed the fixed outline, each repair in the stage of its cause, measured
   hold margins, `shift` with `scan_en` switching, the withdrawn register request, the stated skew
   measure and the hand-off with its read-back.
 
-Open:
-- IHP exchange input load: in run 28 two exchange inputs present more than the 10 fF that the
-  constraints put on an exchange output, `east_in_amp[11]` with 10.7 fF and `east_in_amp[8]`
-  with 10.1 fF in the slow model, so the row check failed on them (run 27: 9.2 fF at most).
-  Their buffers sit beside the pins, but several east buffers share a row and the wire to the
-  farther ones and its coupling add the rest.
+Open, none of them a failing check (`signoff/pending` is empty):
+- The port check of `make hold-extraction` depends on the course of the build. In run 29 (IHP,
+  stopped after that level) the flow read `shift` input hold at the fast corner 4.7 ps above a
+  one-corner session, so the check failed, while run 30 read 0.4 ps at most. The IHP hold margin
+  of 0.03 ns covers such a difference, and sign-off times each corner alone.
 - OpenROAD writes a different database on every run of the floorplan stage (six runs, six
   checksums, identical DEF), because it orders some objects by address, and the course of the
   build parts from there. Runs 27 and 28 of one flow took different courses, and both closed. With address
@@ -130,16 +159,16 @@ Open:
   runs 20 and 23 and on the other machine are short M2 bars of scan flops cut a few nm from one
   end by a gcell line with all access points on the other side. A check of such pins and a
   shift of the cells beside them routed that forced round at its first attempt, but it has not
-  run through sign-off and is not in the release. Runs 27 and 28 had nothing to route in the
+  run through sign-off and is not in the tree. Runs 27, 28 and 30 had nothing to route in the
   ECO.
-- ASAP7 hold is thin at sign-off (+1.2 ps at FF in run 28, +1.7 ps in run 27), with the flow's
-  5 ps margin spent between the global-route estimate (+5.0 ps) and the extraction (+0.2 ps in
-  run 28). The ECO repairs to zero only when the extraction reads a violation.
+- ASAP7 hold is thin at sign-off (+0.9 ps at FF in run 30, +1.2 ps in run 28), with the flow's
+  5 ps margin spent between the global-route estimate (+4.7 ps in run 30) and the extraction
+  (+0.9 ps). The ECO repairs to zero only when the extraction reads a violation.
 - The hand-off SDC keeps one resolved `-reference_pin` per clock, so the reading tool must
   support it. The ASAP7 hand-off `shift` constraints leave `test_mode` free, because with it
   held at 1 OpenSTA passes no clock through the kit's clock gate.
 - `make signoff` regenerates the committed power-source points before sign-off, so a new outline
-  leaves the checkout modified and the hand-off manifest says so (both read `clean` in run 28).
+  leaves the checkout modified and the hand-off manifest says so (both read `clean` in run 30).
 - Two control mutants of the register path survive (`abandon`, `done_sync`): with the
   interface's three low edges after a withdrawal they change nothing at the ports, and with one
   edge the design itself acknowledges the next request wrongly, which the interface forbids
@@ -148,10 +177,12 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 84cd32f. The routed runs called for no RTL change. The terms of the
-prefix adders that no later level reads, kept through mapping by their `keep` attribute, are
-removed by the floorplan stage (1,099 cells on ASAP7 and 599 on IHP in runs 20 and 23). Coverage is 100%
-of lines and branches and runs in CI.
+The RTL was frozen at commit 84cd32f. One change followed release 1.1: commit 8f7725a gives the
+core side of the register handshake the port's synchronized reset (see Sign-off). It was taken
+through a new run of both kits from the RTL, not through an ECO, so the tree holds no ECO script
+or patch. The terms of the prefix adders that no later level reads, kept through mapping by
+their `keep` attribute, are removed by the floorplan stage (1,099 cells on ASAP7 and 599 on IHP
+in run 30). Coverage is 100% of lines and branches and runs in CI.
 
 ## Tools
 
@@ -165,16 +196,16 @@ The test command is `make test`. It compares the locked limits, validates both s
 configurations, elaborates the RTL at `LANES` = 1, 2 and 3, runs the four-state reset run,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the testbench
 at `LANES` = 1 and 3, and takes both kits through global placement, the floorplan check with
-its cases, the ECO's tie-check case and `signoff run --early`. It took 14 minutes on this machine for commit aae34a6, beside a running `make signoff`.
+its cases, the ECO's tie-check case and `signoff run --early`. It took 6 minutes on this machine
+for commit b77a2d1, beside a running `make signoff`.
 
 `make signoff` builds both levels from the RTL to GDS side by side (8 threads for ASAP7 and
 6 for IHP, set by `THREADS_asap7` and `THREADS_sg13g2`), writes the power sources, runs
 `signoff run` in full and the project's own checks (IR half, scan flush, targets, four-state
 run, row check and its exchange-input case, hold extraction and its port case), builds the
-hand-off and reads it back, and prints a line for
-each, with the fingerprint line of every stage. Run 27 took 1 h 19 min for IHP and 1 h 49 min
-for ASAP7, side by side (run 23: 56 min and 3 h 19 min, most of the ASAP7 time in four ECO
-attempts).
+hand-off and reads it back, and prints a line for each, with the fingerprint line of every
+stage. Run 30 took 1 h 21 min for IHP and 1 h 52 min for ASAP7, side by side, on another
+machine of the same kind as runs 24 to 28.
 
 `make handoff KIT=asap7` (or `KIT=sg13g2`) writes the hand-off views of the final database into
 `build/KIT/handoff/`: GDS, LEF abstract, late and early Liberty at each corner, the timing and
