@@ -247,9 +247,10 @@ Where requests and events meet
                                                           completion. A request registered at
                                                           ``C0`` is started, and its write applied,
                                                           unless ``cfg_rst_n`` fell between
-                                                          ``C0 - 2`` and ``C0 - 1``, which makes
-                                                          ``C0`` the port's last edge before its
-                                                          reset and loses the request
+                                                          ``C0 - 2`` and ``C0 - 1``. ``C0`` is then
+                                                          the port's last edge before its reset,
+                                                          and the request may be started, with its
+                                                          write applied, or lost
    a register-port reset while the completion is on its   ``reg_ack`` can still rise at the first
    way back                                               or second ``cfg_clk`` edge after
                                                           ``cfg_rst_n`` falls, with the access's

@@ -36,7 +36,13 @@ fall comes after edge ``A - 2`` is never acknowledged). A directed sweep outside
 kept, confirmed the interface's new row on a write registered at ``C0``. With ``cfg_rst_n``
 falling every 2 ns from ``C0 - 59`` to ``C0 + 19`` ns, at core periods of 0.942 and 5.714 ns
 and at three and four core-clock phases, the write was applied exactly when ``cfg_rst_n`` fell
-after ``C0 - 1``.
+after ``C0 - 1``. That sweep is RTL simulation, in which the core side takes the request level
+(``u_regs.u_req_sync``) and the port's reset (``u_port_reset_core``) at the same ``clk`` edge.
+The constraints bound the two crossings separately and do not match them, so in a built block a
+``clk`` edge can fall between the two arrivals and the request level is taken one edge before
+the reset; the access then starts and its write is applied. The interface's row was corrected
+after these runs (a document change, no new run): a request registered at the port's last edge
+before its reset may be started, with its write applied, or lost.
 
 Exchange inputs
 ---------------
